@@ -141,8 +141,9 @@ TLAST beat).
 
 The tile of engine ``N`` accepts a beat with ``tid = c`` when chain ``c`` is
 active, names engine ``N`` as a producer, and the tile has not yet taken that
-hop's TLAST. Beats for any other ``tid`` are held with ``tready`` low, and the
-tile's STATUS register records it. They move once a matching chain is posted.
+hop's TLAST. Beats for any other ``tid`` are held: at most two of them enter
+the port's register slice, ``tready`` then stays low, and the tile's STATUS
+register records it. They move once a matching chain is posted.
 Firmware must therefore post a chain before its first engine starts emitting.
 
 Between jobs there is no gap: the beat after a TLAST may belong to the next
@@ -193,7 +194,10 @@ With every engine holding ``tready`` high and offering a beat in every cycle,
 each of the sixteen stream ports moves one beat per cycle, all at once, for
 jobs of 16 beats (512 bytes) or more, including jobs of an odd number of
 beats. A single unit occupies the producer's and consumer's read slot for one
-cycle, a full unit for two.
+cycle, a full unit for two. A chain id stays in use from posting to
+completion, so short jobs need enough chains in flight: with jobs of 16 beats,
+two-engine chains on all eight producers need more than 16 chain ids, and
+longer chains are used instead.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -285,14 +289,17 @@ the response bit clear.
    * - 0x02
      - STATUS
      - read, write one to clear
-     - bit 0: a beat was held for a TID that names no active chain for this
-       producer; bit 1: a stream format error was seen
+     - bit 0: a beat was held because its TID names no active chain that
+       waits for this producer (none is posted, or its TLAST was already
+       taken); bit 1: a stream format error was seen
    * - 0x03
      - HELD
      - read
-     - segments granted to the tile and not yet read out
+     - segments granted to the tile and not yet read out; with no traffic it
+       counts the granted segments that wait to be written (two to four)
 
-Other addresses answer with status 2 and data 0. Writes to read-only
+Other addresses answer with status 2 and data 0. A response with status 1
+carries 0 for a read and the written value for a write. Writes to read-only
 registers are ignored and answer with status 0.
 
 Access to core registers crosses to ``core_clk`` by a four-phase handshake
@@ -315,7 +322,8 @@ byte 0. The tile then:
 1. discards the bad beat and every later beat of the job up to and including
    its TLAST beat, with ``tready`` high, so the engine is not blocked;
 2. writes a null TLAST beat in their place, so the consumer receives a
-   job that ends early with ``tkeep`` zero on its last beat;
+   job that ends early with ``tkeep`` zero on its last beat (its data is
+   that of the bad beat and carries no meaning);
 3. marks the chain, which stays active until every hop has finished, and
    completes with status 4.
 
@@ -356,6 +364,10 @@ input is sampled high, and ``E1``, ``E2``, ``E3`` the edges after it. Let
 
 From ``F3`` to ``E2`` the domain's ready and valid outputs are low, so no
 handshake completes while the logic behind a port is in reset.
+
+A ring access to a core register that arrives within four ``ring_clk``
+cycles after the core's ``E3`` may still answer with status 1, because the
+core's reset state reaches the ring side through a synchronizer.
 
 A core reset alone clears every active chain, every staged segment, the
 credits, the completion queue and the core-domain registers. Engines must be
