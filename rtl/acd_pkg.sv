@@ -11,10 +11,8 @@ package acd_pkg;
   localparam int KEEP_BITS = 32;
   localparam int TID_BITS = 4;
   localparam int SEGMENTS = 32;
-  localparam int BEATS_PER_SEGMENT = 32;
   localparam int UNITS_PER_SEGMENT = 16;
   localparam int BANKS = 4;
-  localparam int BANK_ROWS = 256;
   localparam int BYPASS_BITS = 576;
   localparam int RING_BITS = 16;
   localparam int DESC_BITS = 128;
@@ -85,7 +83,6 @@ package acd_pkg;
   localparam int RING_OP_WRITE = 14;
   localparam int RING_NODE_LSB = 10;
   localparam int RING_ADDR_LSB = 2;
-  localparam int RING_STATUS_LSB = 0;
 
   typedef enum logic [1:0] {
     RING_STATUS_OK = 2'd0,
