@@ -1,0 +1,195 @@
+# Boxer-ACD: synthesis and layout of acd_tile and acd_top
+#
+# Each step is redone when the content of its inputs changes, not their dates: a stage
+# depends on a stamp that holds the checksums of its inputs, and the stamp is rewritten
+# only when they differ.
+
+THREADS ?= 4
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+export PLATFORM_DIR THREADS
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+-include tb/bench.mk
+
+RTL_FILES ?= rtl/acd_pkg.sv $(filter-out rtl/acd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Flops without a scan twin, latches and the platform's congested sizes are never chosen.
+# Synthesis also leaves the scan flops to the layout flow.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+export DONT_USE
+
+.PHONY: all lib synth place tile-% top-% check-floorplan pictures early ci FORCE
+all: place
+
+# --- library set-up: RVT and LVT cells and the SRAM at SS, TT and FF; never SLVT
+
+CORNERS := ss tt ff
+CELL_GROUPS := AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120
+CELL_VTS := RVT LVT
+cell_libs = $(foreach vt,$(CELL_VTS),$(foreach group,$(CELL_GROUPS),$(BUILD)/lib/$(1)/asap7sc7p5t_$(firstword $(subst _, ,$(group)))_$(vt).lib))
+LIB_STAMPS := $(foreach corner,$(CORNERS),$(BUILD)/lib/$(corner)/ready)
+
+lib: $(LIB_STAMPS)
+
+$(BUILD)/lib/%/ready:
+	@mkdir -p $(@D)
+	@set -e; tag=$$(echo $* | tr a-z A-Z); \
+	for vt in $(CELL_VTS); do for group in $(CELL_GROUPS); do \
+	  name=$${group%_*}; date=$${group#*_}; \
+	  source=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${name}_$${vt}_$${tag}_nldm_$${date}.lib; \
+	  if [ -f $$source.gz ]; then zcat $$source.gz > $(@D)/asap7sc7p5t_$${name}_$${vt}.lib; \
+	  else cp $$source $(@D)/asap7sc7p5t_$${name}_$${vt}.lib; fi; \
+	done; done
+	@# the SRAM has a typical view only, which the constraints derate by 10%
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(@D)/fakeram_256x128.lib
+	@touch $@
+
+# --- content stamps
+
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# --- synthesis
+
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SYNTH_LIBS := $(call cell_libs,ss) $(BUILD)/lib/ss/fakeram_256x128.lib
+
+BLACKBOXES_acd_tile :=
+BLACKBOXES_acd_top := acd_tile
+
+# $(1) level, $(2) design
+define synthesis
+$(BUILD)/$(2)/synth/$(2).v: $(BUILD)/$(2)/stamps/synth.sum
+	@mkdir -p $(BUILD)/$(2)/logs $(BUILD)/$(2)/synth
+	DESIGN=$(2) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(2).func.sdc LIB_FILES="$(SYNTH_LIBS)" \
+	LEF_FILES="$(SYNTH_LEFS)" BLACKBOXES="$(BLACKBOXES_$(2))" DONT_USE="$(SYNTH_DONT_USE)" \
+	OUT_DIR=$(BUILD)/$(2)/synth $(SYNTHESIZE) > $(BUILD)/$(2)/logs/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(2)/logs/synth.log || true
+
+$(BUILD)/$(2)/stamps/synth.sum: $(RTL_FILES) tools/synth.tcl constraints/$(2).func.sdc $(LIB_STAMPS) FORCE
+	$$(content_stamp)
+
+$(1)-synth: $(BUILD)/$(2)/synth/$(2).v
+endef
+
+$(eval $(call synthesis,tile,acd_tile))
+$(eval $(call synthesis,top,acd_top))
+synth: tile-synth top-synth
+
+# --- layout stages, one flow script and one database each
+
+STAGES := floorplan macros taps grid pins scan_swap global_place scan_stitch place
+STAGE_INPUT_floorplan = synth/$(2).v
+STAGE_INPUT_macros = floorplan.odb
+STAGE_INPUT_taps = macros.odb
+STAGE_INPUT_grid = taps.odb
+STAGE_INPUT_pins = grid.odb
+STAGE_INPUT_scan_swap = pins.odb
+STAGE_INPUT_global_place = scan_swap.odb
+STAGE_INPUT_scan_stitch = global_place.odb
+STAGE_INPUT_place = scan_stitch.odb
+STAGE_EXTRA_scan_stitch = flow/scan.tcl
+STAGE_EXTRA_place = flow/scan.tcl
+
+# a level's own script where it has one, else the shared one
+stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)
+FLOW_COMMON := flow/setup.tcl
+LEVEL_INPUTS_acd_tile := flow/config/acd_tile.tcl constraints/acd_tile.func.sdc constraints/acd_tile.shift.sdc $(LIB_STAMPS)
+TILE_VIEWS := $(BUILD)/acd_tile/views/acd_tile.lef $(foreach corner,SS TT FF,$(BUILD)/acd_tile/views/acd_tile_$(corner).lib)
+LEVEL_INPUTS_acd_top := flow/config/acd_top.tcl constraints/acd_top.func.sdc constraints/acd_top.shift.sdc $(LIB_STAMPS) $(TILE_VIEWS)
+
+# $(1) level, $(2) design, $(3) stage
+define layout_stage
+$(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/stamps/$(3).sum
+	@mkdir -p $(BUILD)/$(2)/logs
+	DESIGN=$(2) RESULTS=$(BUILD)/$(2) INPUT=$(BUILD)/$(2)/$(STAGE_INPUT_$(3)) OUTPUT=$$@.part \
+	  $(LAYOUT) $(call stage_script,$(1),$(3)) > $(BUILD)/$(2)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/logs/$(3).log; exit 1; }
+	@mv $$@.part $$@
+
+$(BUILD)/$(2)/stamps/$(3).sum: $(BUILD)/$(2)/$(STAGE_INPUT_$(3)) $(call stage_script,$(1),$(3)) $(STAGE_EXTRA_$(3)) \
+	$(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
+	$$(content_stamp)
+
+$(1)-$(3): $(BUILD)/$(2)/$(3).odb
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,tile,acd_tile,$(stage))))
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,top,acd_top,$(stage))))
+
+# reports at placement, in each mode
+
+# $(1) level, $(2) design, $(3) mode
+define placement_report
+$(BUILD)/$(2)/reports/place_$(3)_metrics.txt: $(BUILD)/$(2)/stamps/report_$(3).sum
+	@mkdir -p $(BUILD)/$(2)/reports
+	DESIGN=$(2) RESULTS=$(BUILD)/$(2) INPUT=$(BUILD)/$(2)/place.odb MODE=$(3) \
+	  $(LAYOUT) flow/report_place.tcl > $(BUILD)/$(2)/logs/report_place_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/logs/report_place_$(3).log; exit 1; }
+	@echo "$(2) at placement, $(3) mode:"; cat $$@
+
+$(BUILD)/$(2)/stamps/report_$(3).sum: $(BUILD)/$(2)/place.odb flow/report_place.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
+	$$(content_stamp)
+
+$(1)-report: $(BUILD)/$(2)/reports/place_$(3)_metrics.txt
+endef
+
+$(foreach mode,func shift,$(eval $(call placement_report,tile,acd_tile,$(mode))))
+$(foreach mode,func shift,$(eval $(call placement_report,top,acd_top,$(mode))))
+tile-floorplan: tile-scan_swap
+top-floorplan: top-scan_swap
+
+tile-place: tile-report
+top-place: top-report
+place: tile-place top-place
+
+# --- the tile's views for the top: abstract and one timing model a corner, each in a session of its own
+
+$(BUILD)/acd_tile/views/acd_tile.lef: $(BUILD)/acd_tile/stamps/views.sum
+	@mkdir -p $(@D)
+	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb CORNERS=ss VIEW=lef \
+	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/acd_tile/logs/views_lef.log 2>&1 \
+	  || { tail -30 $(BUILD)/acd_tile/logs/views_lef.log; exit 1; }
+
+$(BUILD)/acd_tile/views/acd_tile_%.lib: $(BUILD)/acd_tile/stamps/views.sum
+	@mkdir -p $(@D)
+	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb CORNERS=$$(echo $* | tr A-Z a-z) VIEW=lib \
+	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/acd_tile/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/acd_tile/logs/views_$*.log; exit 1; }
+
+$(BUILD)/acd_tile/stamps/views.sum: $(BUILD)/acd_tile/place.odb flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_acd_tile) FORCE
+	$(content_stamp)
+
+tile-views: $(TILE_VIEWS)
+
+# --- pictures and the floorplan check
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl flow/config/%.tcl
+	DESIGN=$* RESULTS=$(BUILD)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -30 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+pictures: $(BUILD)/acd_tile/place.png $(BUILD)/acd_top/place.png
+
+check-floorplan: $(BUILD)/acd_tile/place.odb $(BUILD)/acd_top/place.odb
+	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb $(LAYOUT) flow/check_floorplan.tcl
+	DESIGN=acd_top RESULTS=$(BUILD)/acd_top INPUT=$(BUILD)/acd_top/place.odb $(LAYOUT) flow/check_floorplan.tcl
+
+# --- sign-off's early checks on the placed layouts, and what CI runs
+
+early: $(BUILD)/acd_tile/place.odb $(BUILD)/acd_top/place.odb
+	signoff run signoff/acd_tile.toml --early $(BUILD)/acd_tile/place.def
+	signoff run signoff/acd_top.toml --early $(BUILD)/acd_top/place.def
+
+ci: place check-floorplan

@@ -1,0 +1,61 @@
+# acd_top: flow settings by stage (um)
+
+# library set-up
+set corners {ss ff}
+set hard_blocks {acd_tile}
+set sdc_func constraints/acd_top.func.sdc
+set sdc_shift constraints/acd_top.shift.sdc
+
+# floorplan: two rows of four tiles with the spine between them, derived in the flow document
+set tile_instances {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+set side_column 12.096
+set tile_channel 10.368
+set spine_height 60.48
+set edge_margin 2.16
+set core_margin 0.54
+set routing_layers M2-M7
+set clock_layers M4-M7
+
+# macros: tiles keep this margin free of rows
+set macro_pattern acd_tile
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# bypass regions: cell density inside them and the width of the middle stage at the centre
+set region_density 0.5
+set centre_width 24.0
+
+# pins: engine ports over their tiles, the bypass in the west and out the east, the rest
+# on the west edge beside the spine
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set engine_pin_layer M5
+set west_edge_inputs {byp_in*}
+set east_edge_outputs {byp_out*}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid: rails and M5 straps for the spine's cells, M8 and M9 over the die, via stacks
+# from M8 to the tiles' and the spine's M5 straps, nothing on M6 or M7
+set strap_width 0.312
+set strap_pitch 5.4
+set strap_offset 1.2
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 25.0
+
+# placement
+set place_density 0.55
+
+# picture of the spine's centre
+set detail_area {298 100 498 206}
+
+# scan
+set core_chains 16
+set tile_core_chains 8
+# scan enable tree: loads a leaf buffer and a trunk buffer drive, and their cells
+set scan_enable_fanout {16 8}
+set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

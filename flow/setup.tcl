@@ -1,0 +1,40 @@
+# Libraries, design and constraints for every stage
+
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+source flow/config/$design.tcl
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set platform $::env(PLATFORM_DIR)
+
+# Liberty: RVT and LVT cells and the SRAM, as set up in build/lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [lsort [glob build/lib/$corner/*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach block $hard_blocks {
+        read_liberty -corner $corner build/$block/views/${block}_[string toupper $corner].lib
+    }
+}
+
+# design: the netlist at the first stage, the last database after it
+if {[file extension $::env(INPUT)] eq ".odb"} {
+    read_db $::env(INPUT)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/fakeram_256x128.lef
+    foreach block $hard_blocks {
+        read_lef build/$block/views/$block.lef
+    }
+    read_verilog $::env(INPUT)
+    link_design $design
+}
+
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_sdc [set sdc_$mode]

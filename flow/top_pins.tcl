@@ -1,0 +1,63 @@
+# Top pins: each engine port straight over its tile's pin on the die edge, the bypass bus in
+# on the west and out on the east, and descriptors, completions, ring, clocks, reset and scan
+# on the west edge beside the spine
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die_height [expr {[[$block getDieArea] yMax] / $dbu}]
+
+set engine_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^eng([0-7])_(.*)$} $name -> tile rest]} continue
+    set inst [$block findInst [lindex $tile_instances $tile]]
+    set box [[$inst findITerm eng_$rest] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {$tile < 4 ? $die_height : 0}]
+    place_pin -pin_name $name -layer $engine_pin_layer -location [list $x $y] -force_to_die_boundary
+
+    # The port meets its tile pin across the edge margin, where no row has room for a
+    # buffer, and its budget is the tile's own: the net stays a plain wire.
+    [$bterm getNet] setDoNotTouch 1
+    incr engine_pins
+}
+puts "engine pins placed over their tiles: $engine_pins"
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set tile_height [expr {[[[ord::get_db] findMaster acd_tile] getHeight] / $dbu}]
+set spine_y0 [expr {$edge_margin + $tile_height}]
+set spine_y1 [expr {$spine_y0 + $spine_height}]
+set west_in [port_names $west_edge_inputs]
+set east_out [port_names $east_edge_outputs]
+set others {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![string match eng* $name] && $name ni $west_in && $name ni $east_out} {
+        lappend others $name
+    }
+}
+set_io_pin_constraint -pin_names $others -region left:$spine_y0-$spine_y1
+
+# The bypass bus spreads over the west and east edges beside the tiles, half north and half
+# south of the spine, so that its first and last stages spread along their columns.
+set die_top [expr {$die_height - 2}]
+set half [expr {[llength $west_in] / 2}]
+set_io_pin_constraint -pin_names [lrange [lsort -dictionary $west_in] 0 [expr {$half - 1}]] -region left:2-$spine_y0
+set_io_pin_constraint -pin_names [lrange [lsort -dictionary $west_in] $half end] -region left:$spine_y1-$die_top
+set half [expr {[llength $east_out] / 2}]
+set_io_pin_constraint -pin_names [lrange [lsort -dictionary $east_out] 0 [expr {$half - 1}]] -region right:2-$spine_y0
+set_io_pin_constraint -pin_names [lrange [lsort -dictionary $east_out] $half end] -region right:$spine_y1-$die_top
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 \
+    -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(OUTPUT)
