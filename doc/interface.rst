@@ -160,8 +160,9 @@ in the order they came in, with the same data. ``tid`` is the chain id,
 ``tkeep`` is all ones except on the TLAST beat, which carries the run of ones
 that the producer gave it, and ``tlast`` marks the hop's last beat. A null
 TLAST beat is delivered as a beat with ``tkeep`` zero. The port moves to the
-next hop as soon as the current one's last unit has been read, so back-to-back
-hops leave no gap at the port.
+next hop in the cycle after the current hop's last unit is issued for reading,
+which the credit unit knows from the producer's report of that unit, so
+back-to-back hops leave no gap at the port.
 
 ``tvalid`` and the beat stay stable until the beat is taken, whatever
 ``tready`` does. Every stream port has a two-entry register slice beside its
@@ -182,10 +183,16 @@ engine models follow them.
    emitted.
 3. An engine emits each job once, with one TLAST, and only for a chain that
    names it as a producer.
+4. An engine takes the input of a job in which it is the last engine without
+   waiting for any job that it emits. Rules 1 and 2 order only the jobs that
+   it starts and those it takes as a middle engine.
 
 Rule 2 matters when one engine is first in one chain and in the middle of
 another. Without it a later job can fill the engine's 32 segments while the
-consumer waits for the earlier one.
+consumer waits for the earlier one. Rule 4 matters for a chain whose first
+and last engine are the same (A, B, A): an engine that served one side at a
+time would stop once its own segments and the other tile's FIFO are full,
+which at full size happens for jobs of about 64 KB and more.
 
 Throughput
 ~~~~~~~~~~
@@ -460,6 +467,25 @@ level boundary in one cycle.
      - the ingress found a stream format error
 
 Segment ``s`` holds beat ``b`` in bank ``b mod 4``, row ``8 s + b / 4``.
+Unit ``k`` of a hop is unit ``k mod 16`` of the hop's segment of order
+``k / 16``. A segment holds the units of one hop only, and closes when it is
+full or when the hop's TLAST beat is written, so the producer's next hop
+starts in a new segment. The producer tile drops a segment's table entry when
+the segment's last written unit is read, and a read matches chain, hop and
+order against valid entries only, so a chain id used again never finds an old
+entry. ``segment_end`` marks the last beat of a segment's sixteenth unit and
+of its hop's last unit, and the consumer tile reports ``ctl_free`` when its
+engine takes that beat. Only then does the segment return to the free map.
+
+After a full unit the next read from the same producer, or to the same
+consumer, is issued at least two cycles later, after a single unit at least
+one cycle later, also across a change of hop or producer. Every path through
+the crossbar has the same number of registers, so these spacings hold at every
+crossbar output and two producers never meet there. A single unit always ends
+its hop. ``ctl_segment_request`` is registered, so a tile can receive one grant
+after it falls. A producer-map bit reaches the tile three cycles after its
+descriptor is taken, and beats offered earlier are held.
+
 Reads always win a bank. The ingress catches up on a delayed beat by writing
 two beats to two free banks in one cycle. The credit unit keeps one count for
 each consumer port, starting at ``XBAR_FIFO_DEPTH - 1`` after reset, and
