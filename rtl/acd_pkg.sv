@@ -21,7 +21,7 @@ package acd_pkg;
   localparam int TOP_SCAN_CHAINS = 17;
 
   // Receive FIFO depth in 64-byte units. The credit loop needs 2 (D - 1) >= RTT + 2.
-  localparam int XBAR_FIFO_DEPTH = 8;
+  localparam int XBAR_FIFO_DEPTH = 10;
 
   // Segment order within a hop counts modulo 64, which is more than a tile can hold.
   localparam int ORDER_BITS = 6;
