@@ -89,8 +89,7 @@
  "flow": {
   "config": "flow/config/acd_tile.tcl",
   "sdc": [
-   "constraints/acd_tile.func.sdc",
-   "constraints/acd_tile.shift.sdc"
+   "constraints/acd_tile.func.sdc"
   ]
  },
  "goal": {

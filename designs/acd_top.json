@@ -89,8 +89,7 @@
  "flow": {
   "config": "flow/config/acd_top.tcl",
   "sdc": [
-   "constraints/acd_top.func.sdc",
-   "constraints/acd_top.shift.sdc"
+   "constraints/acd_top.func.sdc"
   ]
  },
  "goal": {

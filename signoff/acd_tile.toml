@@ -25,3 +25,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Port budgets of the tile, derived from the top's in the flow document: the
+# engine edge takes the top's 350 ps plus its port wire, the spine edge is
+# registered on both sides, and the ring keeps half a ring period.
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n", "scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = ["eng_*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["xbar_*", "ctl_*", "rst_n", "tile_id*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks and the scan enable
+[[timing.port]]
+name = ["core_clk", "ring_clk", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
