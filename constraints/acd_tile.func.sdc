@@ -54,12 +54,17 @@ set_output_delay {*}$core -max 370 $engine_outputs
 set_output_delay {*}$core -min 0 $engine_outputs
 
 # spine edge: registered on the driving side, and the top's wires take 520 ps of the cycle
-set spine_inputs [get_ports [concat {xbar_rx_* ctl_producer_* ctl_grant_* ctl_read* rst_n tile_id*} $core_scan_in]]
+set spine_inputs [get_ports [concat {xbar_rx_* ctl_producer_* ctl_grant_* ctl_read* rst_n} $core_scan_in]]
 set_input_delay {*}$core -max 520 $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
 set_output_delay {*}$core -max 520 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
+# The tile index is a strap that the top ties off, so it never switches. It is
+# given a token 50 ps, because it also feeds the ring node's compare, which the
+# crossing bound of one core period would otherwise count against 520 ps.
+set_input_delay {*}$core -max 50 [get_ports tile_id*]
+set_input_delay {*}$core -min 0 [get_ports tile_id*]
 
 # register ring, half a ring period on each side
 set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[8]}]

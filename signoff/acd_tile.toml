@@ -37,6 +37,14 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
 
+# the index strap, tied off at the top
+[[timing.port]]
+name = ["tile_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
 [[timing.port]]
 name = ["eng_*"]
 modes = ["func"]
@@ -46,7 +54,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["xbar_*", "ctl_*", "rst_n", "tile_id*", "scan_in*", "scan_out*"]
+name = ["xbar_*", "ctl_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.520]
 output_ns = [0.0, 0.520]
