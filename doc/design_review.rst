@@ -66,9 +66,12 @@ last column names the run that must pass before a row is closed. Runs written
      - The loop is counted edge by edge to the next issue (12 cycles). The
        depth must satisfy 2 (D - 1) >= RTT + 2, recomputed whenever a
        register is added.
-     - Boxer-ACD design plan, Credit loop, and ``+test=workload`` on a build
-       with ``XBAR_FIFO_DEPTH`` = 2 (each port at 2/RTT) and at the chosen
-       depth
+     - Boxer-ACD design plan, Credit loop, the cycle model of the credit
+       pipeline (``make model``), and ``+test=workload`` at the chosen depth.
+       A build at ``XBAR_FIFO_DEPTH`` = 2 measured 400 beats in 2,400 cycles
+       on one port (2/RTT at RTT 12) during RTL development; that build is
+       not part of the committed bench, because the bench cannot override
+       the package
    * - R5
      - Round robin over eight tiles at one grant every two cycles gives each
        tile one grant per 16 cycles. That is half of a long job's demand, not
@@ -76,7 +79,7 @@ last column names the run that must pass before a row is closed. Runs written
      - minor
      - Figure corrected. A job needs at least 16 beats (512 bytes) for one
        beat per cycle, and each tile keeps two granted segments in hand.
-     - ``+test=odd`` (jobs of 16 and 17 beats on all eight producers at one
+     - ``+test=rate`` (jobs of 16 and 17 beats on all eight producers at one
        beat per cycle)
    * - R6
      - The ring crossing used a toggle handshake. After a ring reset alone the
@@ -185,7 +188,7 @@ last column names the run that must pass before a row is closed. Runs written
      - After a single-beat unit the next read for the same producer and the
        same consumer may follow one cycle later. Odd-length jobs are part of
        the throughput runs.
-     - ``+test=odd``
+     - ``+test=rate``
 
 The first review also checked and found sound that the credit rule cannot
 overflow the receive FIFO at any depth from 2 to 10, that the bank rows fill to

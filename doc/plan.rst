@@ -160,9 +160,13 @@ register added to the loop adds one cycle, so the floor moves as follows.
      - 1
      - 16
 
-``acd_pkg`` sets D = 8. A bank output register or a crossbar stage would take
-RTT to 13 and the depth to 9. Each unit of depth costs about 560 flops in every
-tile (two beats of 256 data bits and 22 tag bits), about 200 um2 of cells.
+The floor is 8 and the specification accepts up to 10. After the first
+synthesis we set D = 10 in ``acd_pkg``, because that brings the tile nearest
+its cell estimate (22,215 cells against 20,746 at D = 8), and the loop can
+then grow to 16 cycles before a port loses rate, which covers a bank output
+register or a crossbar stage should layout need one. Each unit of depth costs
+about 560 flops in every tile (two beats of 256 data bits and 22 tag bits),
+about 100 um2 of cells.
 
 Read slots
 ~~~~~~~~~~
@@ -532,9 +536,11 @@ first synthesis.
      - 120 um
 
 At 185 x 120 um the free area is 9,320 um2, so the estimate fills 46% to 57%
-before the tree and repair and leaves 5,780 um2 at 62%. A depth of 10 would
-add about 400 um2 and bring the upper estimate to 61% before the tree, so a
-depth above 8 also means a larger tile.
+before the tree and repair and leaves 5,780 um2 at 62%. The first synthesis
+came out smaller than this estimate (22,215 cells and 9,725 registers at
+D = 10, about 4,900 um2 after placement), and the outline was then set from
+trial global routes rather than from the cell area, as the flow document
+explains.
 
 Inside the tile
 ~~~~~~~~~~~~~~~
@@ -575,7 +581,7 @@ at the middle of the spine-side strip, so the farthest bank's read pins are
 about 110 um from it and the address pins about 150 um.
 
 The strips are unequal because most flops are on the engine side. The receive
-FIFO alone holds about 4,450 flops at D = 8, and the two register slices and
+FIFO alone holds about 5,560 flops at D = 10, and the two register slices and
 the skid about 1,170 each.
 
 .. list-table:: Tile regions (estimate)
