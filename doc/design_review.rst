@@ -9,8 +9,9 @@ then corrected.
 
 Rows R1 to R10 come from that first review. The corrected plan was then
 reviewed again in the same way. Rows S1 to S5 come from that second review,
-whose cases were found by reading and worked by hand, with nothing run. The
-last column names the run that must pass before a row is closed. Runs written
+whose cases were found by reading and worked by hand, with nothing run. Rows
+I1 to I4 were found during implementation, by the protocol models and while
+the testbench was written. The last column names the run that must pass before a row is closed. Runs written
 ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -189,6 +190,41 @@ last column names the run that must pass before a row is closed. Runs written
        same consumer may follow one cycle later. Odd-length jobs are part of
        the throughput runs.
      - ``+test=rate``
+   * - I1
+     - Found by the message model. In a chain whose first and last engine
+       are the same (A, B, A), an engine that served one side at a time
+       stopped once its own segments and B's receive FIFO were full. At full
+       size that is a job of about 64 KB or more.
+     - serious
+     - A fourth engine rule: an engine takes the input of a job in which it
+       is the last engine without waiting for any job that it emits.
+     - ``make model`` (variant ``messages_last_job_waits`` fails, the default
+       passes); the bench's engine models follow the rule
+   * - I2
+     - Found by the message model. A consumer that left a hop once every
+       reported unit was issued skipped a hop with nothing reported yet, so
+       the next hop's unit arrived first.
+     - serious
+     - The credit unit moves a consumer on only after issuing the unit whose
+       report carries the last flag.
+     - ``make model`` (variant ``messages_order``), ``+test=random``
+   * - I3
+     - Found while writing the testbench. With 16-beat jobs, two-engine
+       chains on all eight producers need more chain ids in flight than the
+       16 that exist, because an id is held from posting to completion. The
+       rate then falls below one beat per cycle for lack of chains, not of
+       bandwidth.
+     - minor
+     - The specification states the limit. The 16-beat rate run uses chains
+       of four engines, which keep every producer fed.
+     - ``+test=rate``
+   * - I4
+     - Found at the tile's port. The stream register slice takes up to two
+       beats before a TID is checked, so a beat for an inactive chain is
+       held inside the slice, not only at ``tready``.
+     - minor
+     - The specification states that at most two such beats enter the slice.
+     - ``+test=descriptors`` (held-beat limit)
 
 The first review also checked and found sound that the credit rule cannot
 overflow the receive FIFO at any depth from 2 to 10, that the bank rows fill to
