@@ -224,7 +224,7 @@ the testbench was written. The last column names the run that must pass before a
        held inside the slice, not only at ``tready``.
      - minor
      - The specification states that at most two such beats enter the slice.
-     - ``+test=descriptors`` (held-beat limit)
+     - ``+test=registers`` (held beats, STATUS and the held-beat limit)
 
 The first review also checked and found sound that the credit rule cannot
 overflow the receive FIFO at any depth from 2 to 10, that the bank rows fill to
