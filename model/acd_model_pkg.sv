@@ -145,6 +145,7 @@ package acd_model_pkg;
     bit hop_done [MAX_HOPS];
     longint hop_done_cycle [MAX_HOPS];
     longint emit_start_cycle [MAX_HOPS];
+    longint emit_end_cycle [MAX_HOPS];
 
     function new(int chain, int count, int e0, int e1, int e2, int e3, int length, int last_bytes);
       this.chain = chain;
@@ -180,6 +181,7 @@ package acd_model_pkg;
         hop_done[h] = 0;
         hop_done_cycle[h] = 0;
         emit_start_cycle[h] = -1;
+        emit_end_cycle[h] = -1;
       end
     endfunction
 

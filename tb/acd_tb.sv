@@ -14,6 +14,10 @@ module acd_tb;
   localparam int STEADY_DELAY = 8;
   localparam int RING_TIMEOUT = 400;
   localparam int RING_PASS_CYCLES = 9;
+  localparam int PROGRESS_LIMIT = 10000;
+  localparam int PORT_RATE_PERMILLE = 1000;
+  localparam int WRITTEN_DELAY = 12;
+  localparam int LAG_CYCLES = 48;
 
   // clocks, resets and scan
   real period_ns = 0.870;
@@ -177,6 +181,7 @@ module acd_tb;
   int errors = 0;
   longint cycle = 0;
   longint watchdog_cycles = 120000;
+  longint progress_cycle = 0;
   int reset_cycles = 48;
   acd_model model;
   engine_model engine [NUM_TILES];
@@ -232,6 +237,9 @@ module acd_tb;
   int generator_start_jitter = 0;
   int generator_pool = 16'hFFFF;
   int chain_cursor = 0;
+  bit chain_shuffle = 1'b0;
+  bit whole_hops = 1'b0;
+  int end_cursor [NUM_TILES];
 
   // throughput window
   bit window_enabled = 1'b0;
@@ -275,6 +283,7 @@ module acd_tb;
       window_out[n] = 0;
       window_offered[n] = 0;
       source_of[n] = -1;
+      end_cursor[n] = n;
       m_previous[n] = '0;
     end
     for (int i = 0; i < 4; i++) begin
@@ -355,16 +364,22 @@ module acd_tb;
     return 0;
   endfunction
 
+  // Chain ids are taken in turn, or at random so that no id stays tied to one group.
   function automatic int free_chain();
     int chain;
+    int free [$];
     for (int i = 0; i < NUM_CHAINS; i++) begin
       chain = (chain_cursor + i) % NUM_CHAINS;
       if (generator_pool[chain] && model.active[chain] == null && !chain_queued(chain)) begin
-        chain_cursor = (chain + 1) % NUM_CHAINS;
-        return chain;
+        free.push_back(chain);
       end
     end
-    return -1;
+    if (free.size() == 0) begin
+      return -1;
+    end
+    chain = chain_shuffle ? free[random.range(0, free.size() - 1)] : free[0];
+    chain_cursor = (chain + 1) % NUM_CHAINS;
+    return chain;
   endfunction
 
   function automatic void add_group(int count, int e0, int e1, int e2, int e3);
@@ -406,6 +421,19 @@ module acd_tb;
     return keep_run(random.range(0, 31));
   endfunction
 
+  // Half the jobs of each producer end at the next position of a segment in turn.
+  function automatic int cycled_length(int producer);
+    int position;
+    int length;
+    position = end_cursor[producer] % 32;
+    end_cursor[producer] += 5;
+    if (position >= length_max) begin
+      position = position % length_max;
+    end
+    length = 32 * random.range(0, (length_max - 1 - position) / 32) + position + 1;
+    return length < length_min ? length_min : length;
+  endfunction
+
   function automatic chain_job random_job(int chain);
     chain_job job;
     int count;
@@ -427,6 +455,10 @@ module acd_tb;
       if (job.reject_status(0) == STATUS_OK) begin
         break;
       end
+    end
+    if (random.percent(50)) begin
+      length = cycled_length(job.engine[0]);
+      job.length = length;
     end
     if (random.percent(reject_percent)) begin
       if (random.percent(50)) begin
@@ -765,7 +797,7 @@ module acd_tb;
           s_tvalid[n] <= 1'b0;
         end
       end
-      m_tready[n] <= engine[n].ready(cycle);
+      m_tready[n] <= engine[n].ready(cycle) && (!whole_hops || head_written(n));
     end
 
     // descriptors and completions
@@ -790,6 +822,17 @@ module acd_tb;
 
     if (cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // A hang ends the run here rather than at the watchdog, which is long.
+    if (!core_checks || !core_live() || (s_tvalid & s_tready) != '0 || (m_tvalid & m_tready) != '0
+        || (desc_valid && desc_ready) || (cmpl_valid && cmpl_ready) || bench_idle()) begin
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("no stream, descriptor or completion moved for %0d cycles with traffic pending", PROGRESS_LIMIT));
+      dump_pending();
       $display("BENCH FAIL");
       $finish;
     end
@@ -884,6 +927,16 @@ module acd_tb;
       waited++;
     end
   endtask
+
+  // the hop at the head of a port has been emitted in full some cycles ago
+  function automatic bit head_written(int port);
+    hop_ref head;
+    if (model.consumer_queue[port].size() == 0) begin
+      return 1;
+    end
+    head = model.consumer_queue[port][0];
+    return head.job.emit_end_cycle[head.hop] >= 0 && cycle >= head.job.emit_end_cycle[head.hop] + WRITTEN_DELAY;
+  endfunction
 
   function automatic bit bench_idle();
     if (post_queue.size() != 0 || desc_valid || !model.idle()) begin
@@ -1068,6 +1121,29 @@ module acd_tb;
     end
   endtask
 
+  function automatic bit register_known(int node, int address);
+    return address <= (node == NODE_TOP ? REG_COMPLETED : REG_HELD);
+  endfunction
+
+  // An unknown address answers with status 2 and data 0, a known one with status 0.
+  task automatic ring_expect_known(bit write, int node, int address, logic [RING_BITS-1:0] value);
+    int status;
+    logic [RING_BITS-1:0] data;
+    bit answered;
+    ring_access(write, node, address, value, status, data, answered);
+    if (!answered) begin
+      return;
+    end
+    if (!register_known(node, address) && (status != RING_STATUS_NO_REGISTER || data !== '0)) begin
+      fail($sformatf("ring %s node %0d unknown address %02h: status %0d data %04h",
+                     access_name(write), node, address, status, data));
+    end
+    if (register_known(node, address) && (status != RING_STATUS_OK || (write && data !== value))) begin
+      fail($sformatf("ring %s node %0d address %02h: status %0d data %04h",
+                     access_name(write), node, address, status, data));
+    end
+  endtask
+
   task automatic ring_read(int node, int address, output logic [RING_BITS-1:0] data);
     int status;
     bit answered;
@@ -1097,7 +1173,21 @@ module acd_tb;
     error_percent = 0;
     reject_percent = 0;
     dma_loop_percent = 0;
+    chain_shuffle = 0;
+    whole_hops = 0;
   endtask
+
+  // every port must move one beat per cycle in the window
+  function automatic void check_port_rate(string what);
+    for (int n = 0; n < NUM_TILES; n++) begin
+      if (window_in[n] * 1000 < longint'(PORT_RATE_PERMILLE) * window_length) begin
+        fail($sformatf("%s: port %0d took %0d beats in %0d cycles", what, n, window_in[n], window_length));
+      end
+      if (window_out[n] * 1000 < longint'(PORT_RATE_PERMILLE) * window_length) begin
+        fail($sformatf("%s: port %0d delivered %0d beats in %0d cycles", what, n, window_out[n], window_length));
+      end
+    end
+  endfunction
 
   // each engine feeds the next, so every engine is a first and a last engine
   task automatic ring_groups();
@@ -1145,6 +1235,7 @@ module acd_tb;
     void'($value$plusargs("window=%d", length));
     engines_defaults();
     ring_groups();
+    chain_shuffle = 1;
     length_min = 128;
     length_max = 128;
     arm_window(length, 256);
@@ -1155,33 +1246,68 @@ module acd_tb;
     report_window("workload");
     lowest = window_min_beats();
     $display("FIGURE min_port_beats_per_kcycle %0d", (lowest * 1000) / window_length);
+    check_port_rate("workload");
+
+    // The consumers start late and stay behind their producers, so the single unit that
+    // ends each hop is read long after it was reported.
+    length_min = 127;
+    length_max = 127;
+    for (int n = 0; n < NUM_TILES; n++) begin
+      engine[n].ready_low = 1;
+    end
+    arm_window(2000, 256);
+    generator_on = 1;
+    cycles(LAG_CYCLES);
+    for (int n = 0; n < NUM_TILES; n++) begin
+      engine[n].ready_low = 0;
+    end
+    wait_window(30000);
+    generator_on = 0;
+    wait_idle(20000);
+    report_window("lagged");
+    lowest = window_min_beats();
+    $display("FIGURE lagged_min_port_beats_per_kcycle %0d", (lowest * 1000) / window_length);
+    check_port_rate("lagged");
   endtask
 
+  // Jobs of 16 beats need every grant the allocator can give, and 17 beats end in a single
+  // unit. With +max_length a third pass mixes lengths from 16 beats up.
   task automatic test_rate();
-    int lengths [2];
+    int shortest [$];
+    int longest [$];
+    int mixed;
+    string name;
     longint lowest;
     longint accepted;
     longint offered;
     longint ingress;
-    lengths[0] = 17;
-    lengths[1] = 16;
+    shortest = '{17, 16};
+    longest = '{17, 16};
+    mixed = 0;
+    void'($value$plusargs("max_length=%d", mixed));
+    if (mixed > 16) begin
+      shortest.push_back(16);
+      longest.push_back(mixed);
+    end
     engines_defaults();
     clear_groups();
     add_group(3, 0, 1, 2, 3);
     add_group(3, 4, 5, 6, 7);
     add_group(1, 3, 0, 0, 0);
     add_group(1, 7, 4, 0, 0);
+    chain_shuffle = 1;
     generator_start_delay = STEADY_DELAY;
     stall_check = 1;
-    foreach (lengths[i]) begin
-      length_min = lengths[i];
-      length_max = lengths[i];
+    foreach (shortest[i]) begin
+      length_min = shortest[i];
+      length_max = longest[i];
+      name = shortest[i] == longest[i] ? $sformatf("rate%0d", shortest[i]) : "rate_mixed";
       arm_window(2000, 64);
       generator_on = 1;
       wait_window(30000);
       generator_on = 0;
       wait_idle(5000);
-      report_window($sformatf("rate%0d", lengths[i]));
+      report_window(name);
       lowest = window_min_beats();
       ingress = 1000;
       for (int n = 0; n < NUM_TILES; n++) begin
@@ -1191,14 +1317,31 @@ module acd_tb;
           ingress = (accepted * 1000) / offered;
         end
         if (source_of[n] >= 0 && window_out[n] + 64 < window_in[source_of[n]]) begin
-          fail($sformatf("%0d-beat jobs: port %0d delivered %0d beats while engine %0d put in %0d",
-                         lengths[i], n, window_out[n], source_of[n], window_in[source_of[n]]));
+          fail($sformatf("%s: port %0d delivered %0d beats while engine %0d put in %0d",
+                         name, n, window_out[n], source_of[n], window_in[source_of[n]]));
         end
       end
-      $display("FIGURE rate%0d_min_port_beats_per_kcycle %0d", lengths[i], (lowest * 1000) / window_length);
-      $display("FIGURE rate%0d_min_ingress_accept_permille %0d", lengths[i], ingress);
+      $display("FIGURE %s_min_port_beats_per_kcycle %0d", name, (lowest * 1000) / window_length);
+      $display("FIGURE %s_min_ingress_accept_permille %0d", name, ingress);
+      check_port_rate(name);
     end
     stall_check = 0;
+
+    // Each port reads a hop only once all of it is written, so the last units of every hop
+    // leave at full rate from a count of two or more. Over the passes every chain id ends
+    // at every engine, and every hop of a four-engine chain is covered.
+    clear_groups();
+    whole_hops = 1;
+    for (int pass = 0; pass < NUM_TILES; pass++) begin
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        int first;
+        first = (k + pass) % NUM_TILES;
+        post(new_job(k, 3, first, (first + 3) % NUM_TILES, (first + 6) % NUM_TILES, (first + 1) % NUM_TILES,
+                     16 + (5 * k + pass) % 25, 1 + (3 * k + pass) % 32));
+      end
+      wait_idle(5000);
+    end
+    whole_hops = 0;
   endtask
 
   task automatic test_random();
@@ -1396,6 +1539,31 @@ module acd_tb;
     wait_idle(5000);
     ring_read(NODE_TOP, REG_ACTIVE, data);
     if (data !== 16'h0000) fail($sformatf("ACTIVE %04h with no chain active", data));
+
+    // every chain ends at engine 5, which holds TREADY low while the hops queue up
+    begin
+      int others [7];
+      others = '{0, 1, 2, 3, 4, 6, 7};
+      table_jobs.delete();
+      engine[5].ready_low = 1;
+      for (int c = 0; c < NUM_CHAINS; c++) begin
+        int count;
+        count = 1 + c % 3;
+        job = new_job(c, count, others[c % 7], count == 1 ? 5 : others[(c + 1) % 7],
+                      count == 2 ? 5 : others[(c + 2) % 7], 5, 1 + (7 * c) % 40, 1 + (3 * c) % 32);
+        table_jobs.push_back(job);
+        post(job);
+      end
+      wait_taken(job, 2000);
+      cycles(300);
+      engine[5].ready_low = 0;
+      engine[5].ready_percent = 60;
+      wait_idle(5000);
+      foreach (table_jobs[i]) begin
+        expect_status(table_jobs[i], -1);
+      end
+      engine[5].ready_percent = 100;
+    end
     ring_expect(0, NODE_TOP, REG_REJECTED, '0, RING_STATUS_OK, 16'(model.rejected));
     ring_expect(0, NODE_TOP, REG_COMPLETED, '0, RING_STATUS_OK, 16'(model.completions_taken));
   endtask
@@ -1423,6 +1591,15 @@ module acd_tb;
       ring_expect(1, node, 8'hFF, 16'h1234, RING_STATUS_NO_REGISTER, 16'h0000);
     end
     for (int node = 0; node <= 8; node++) begin
+      ring_expect(0, node, REG_SCRATCH, '0, RING_STATUS_OK, scratch[node]);
+    end
+
+    // addresses one bit away from the registers leave SCRATCH alone
+    for (int node = 0; node <= 8; node++) begin
+      for (int b = 2; b < 8; b++) begin
+        ring_expect_known(1, node, REG_SCRATCH | (1 << b), 16'(random.next()));
+        ring_expect_known(0, node, ((node + b) % 4) | (1 << b), '0);
+      end
       ring_expect(0, node, REG_SCRATCH, '0, RING_STATUS_OK, scratch[node]);
     end
     ring_expect(0, NODE_TOP, REG_DEPTH, '0, RING_STATUS_OK, 16'(XBAR_FIFO_DEPTH));
@@ -1777,12 +1954,86 @@ module acd_tb;
     run_generator(12, 20000);
     wait_idle(10000);
     stall_check = 0;
+
+    // One- and two-beat hops are written while the consumer reads a long one, so each is
+    // complete when it moves up. Over the passes every chain id reaches every consumer.
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int pair = 0; pair < NUM_TILES / 2; pair++) begin
+        for (int i = 0; i < 2; i++) begin
+          int consumer;
+          int base;
+          consumer = pair + 4 * i;
+          base = 8 * i + 3 * pass + pair;
+          post(new_job(base % NUM_CHAINS, 1, (consumer + 1) % NUM_TILES, consumer, -1, -1, 40 + pass, 32));
+          for (int j = 1; j < 4; j++) begin
+            post(new_job((base + j) % NUM_CHAINS, 1, (consumer + 1 + j) % NUM_TILES, consumer, -1, -1,
+                         1 + (j + pass) % 2, 1 + (5 * j + pass) % 32));
+          end
+        end
+        wait_idle(2000);
+      end
+    end
+  endtask
+
+  // Each tile takes two jobs with its consumers held, which fill all of its 32 segments, so the
+  // next round starts again from segment 0. The first job ends in segment 29 or 30 and the
+  // second in segment 31, at positions of both unit parities.
+  task automatic fill_tiles(int round);
+    int first_ends [4];
+    int ends [16];
+    int second_segments;
+    int length;
+    int waited;
+    bit busy;
+    chain_job jobs [$];
+    first_ends = '{2, 29, 12, 31};
+    ends = '{2, 31, 12, 9, 30, 27, 0, 29, 6, 3, 28, 1, 14, 19, 24, 15};
+    for (int n = 0; n < NUM_TILES; n++) begin
+      engine[n].ready_low = 1;
+    end
+    for (int t = 0; t < NUM_TILES; t++) begin
+      second_segments = 1 + (t + round) % 2;
+      length = 32 * (SEGMENTS - second_segments - 1) + first_ends[(t + round) % 4] + 1;
+      jobs.push_back(new_job(2 * t, 1, t, (t + 1 + round % 7) % NUM_TILES, -1, -1, length, 32));
+    end
+    for (int t = 0; t < NUM_TILES; t++) begin
+      second_segments = 1 + (t + round) % 2;
+      length = 32 * (second_segments - 1) + ends[(2 * round + t) % 16] + 1;
+      jobs.push_back(new_job(2 * t + 1, 1, t, (t + 1 + (round + 3) % 7) % NUM_TILES, -1, -1, length,
+                             (round + t) % 3 == 0 ? 32 : 1 + (5 * t + round) % 31));
+    end
+    foreach (jobs[i]) begin
+      post(jobs[i]);
+    end
+
+    // 32 segments hold both jobs
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 2000) begin
+      cycles(1);
+      waited++;
+      busy = post_queue.size() != 0;
+      for (int n = 0; n < NUM_TILES; n++) begin
+        busy |= engine[n].has_work();
+      end
+    end
+    for (int n = 0; n < NUM_TILES; n++) begin
+      if (engine[n].has_work()) begin
+        fail($sformatf("engine %0d could not place two jobs in the 32 segments of its tile", n));
+      end
+      engine[n].ready_low = 0;
+    end
+    wait_idle(8000);
   endtask
 
   task automatic test_deadlock();
     chain_job first;
     chain_job second;
     engines_defaults();
+    for (int round = 0; round < 4; round++) begin
+      fill_tiles(round);
+    end
+
     // engine 1 is in the middle of chain 0 and starts chain 1; each job fills more than a tile
     first = new_job(0, 2, 0, 1, 2, -1, 1100, 32);
     first.start_delay = 1500;

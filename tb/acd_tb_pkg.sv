@@ -99,6 +99,7 @@ package acd_tb_pkg;
       head.next++;
       beats_in++;
       if (head.next == head.job.emit_length[head.hop]) begin
+        head.job.emit_end_cycle[head.hop] = cycle;
         void'(queue.pop_front());
         jobs_emitted++;
       end

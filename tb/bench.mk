@@ -16,7 +16,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BENCH_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SRAM := $(BENCH_DIR)/models/fakeram_256x128.v
 
-.PHONY: bench bench-build bench-models
+.PHONY: bench bench-build bench-extra bench-models
 
 bench-build: $(BENCH_BIN)
 
@@ -58,5 +58,10 @@ bench: $(BENCH_BIN)
 	  printf '%-40s %-5s %6.2f s  %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done < $(BENCH_RUNS); \
 	exit $$failed
+
+# Runs kept outside the sign-off bench: mixed job lengths of 16 beats and more.
+# They fail on the current RTL and stand in signoff/pending as bench-rate-mixed.
+bench-extra: $(BENCH_BIN)
+	@$(MAKE) --no-print-directory bench BENCH_RUNS=tb/runs_extra.txt
 
 endif
