@@ -151,10 +151,13 @@ module acd_top
   assign scan_in_open = scan_in;
   assign scan_out = '0;
 
-  // Resets: one register here feeds the tiles, which add two of their own. Each spine unit has its
-  // own two further registers, placed beside it, so every flop sees three.
+  // Resets: one register here feeds the spine, and one copy of it beside each tile feeds that tile,
+  // which adds two of its own. Each spine unit has its own two further registers, placed beside it,
+  // so every flop sees three. The tile copies keep the far tiles' reset inside their spine-edge
+  // budget.
   /* verilator lint_off PINCONNECTEMPTY */
   logic core_reset_n_tiles;
+  logic [NUM_TILES-1:0] core_reset_n_tile;
   logic ring_reset_n_tiles;
   logic table_reset;
   logic table_reset_ahead;
@@ -171,6 +174,17 @@ module acd_top
     .reset_n(core_reset_n_tiles),
     .reset()
   );
+
+  for (genvar k = 0; k < NUM_TILES; k++) begin : g_tile_reset
+    acd_reset_pipe #(
+      .STAGES(1)
+    ) u_core_reset (
+      .clk(core_clk),
+      .reset_n_in(rst_n),
+      .reset_n(core_reset_n_tile[k]),
+      .reset()
+    );
+  end
 
   acd_reset_pipe #(
     .STAGES(1)
@@ -398,7 +412,7 @@ module acd_top
   acd_tile u_tile0 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[0]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -448,7 +462,7 @@ module acd_top
   acd_tile u_tile1 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[1]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -498,7 +512,7 @@ module acd_top
   acd_tile u_tile2 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[2]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -548,7 +562,7 @@ module acd_top
   acd_tile u_tile3 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[3]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -598,7 +612,7 @@ module acd_top
   acd_tile u_tile4 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[4]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -648,7 +662,7 @@ module acd_top
   acd_tile u_tile5 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[5]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -698,7 +712,7 @@ module acd_top
   acd_tile u_tile6 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[6]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
@@ -748,7 +762,7 @@ module acd_top
   acd_tile u_tile7 (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .rst_n(core_reset_n_tiles),
+    .rst_n(core_reset_n_tile[7]),
     .ring_rst_n(ring_reset_n_tiles),
     .scan_en(scan_en),
     .scan_in('0),
