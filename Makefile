@@ -14,6 +14,7 @@ export PLATFORM_DIR THREADS
 -include tools/sim.mk
 -include model/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 RTL_FILES ?= rtl/acd_pkg.sv $(filter-out rtl/acd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -23,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 export DONT_USE
 
-.PHONY: all lib synth place tile-% top-% check-floorplan pictures early ci FORCE
+.PHONY: all lib synth place route handoff signoff tile-% top-% check-floorplan ci-flow pictures early ci FORCE
 all: place
 
 # --- library set-up: RVT and LVT cells and the SRAM at SS, TT and FF; never SLVT
@@ -90,7 +91,7 @@ synth: tile-synth top-synth
 
 # --- layout stages, one flow script and one database each
 
-STAGES := floorplan macros taps grid pins scan_swap global_place scan_stitch place
+STAGES := floorplan macros taps grid pins scan_swap global_place scan_stitch place cts global_route route eco final
 STAGE_INPUT_floorplan = synth/$(2).v
 STAGE_INPUT_macros = floorplan.odb
 STAGE_INPUT_taps = macros.odb
@@ -100,8 +101,14 @@ STAGE_INPUT_scan_swap = pins.odb
 STAGE_INPUT_global_place = scan_swap.odb
 STAGE_INPUT_scan_stitch = global_place.odb
 STAGE_INPUT_place = scan_stitch.odb
+STAGE_INPUT_cts = place.odb
+STAGE_INPUT_global_route = cts.odb
+STAGE_INPUT_route = global_route.odb
+STAGE_INPUT_eco = route.odb
+STAGE_INPUT_final = eco.odb
 STAGE_EXTRA_scan_stitch = flow/scan.tcl
 STAGE_EXTRA_place = flow/scan.tcl
+STAGE_EXTRA_cts = flow/scan.tcl
 
 # a level's own script where it has one, else the shared one
 stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)
@@ -155,30 +162,90 @@ tile-place: tile-report
 top-place: top-report
 place: tile-place top-place
 
-# --- the tile's views for the top: abstract and one timing model a corner, each in a session of its own
+# --- routed levels: GDS, reports in each mode, views
 
-$(BUILD)/acd_tile/views/acd_tile.lef: $(BUILD)/acd_tile/stamps/views.sum
-	@mkdir -p $(@D)
-	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb CORNERS=ss VIEW=lef \
-	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/acd_tile/logs/views_lef.log 2>&1 \
-	  || { tail -30 $(BUILD)/acd_tile/logs/views_lef.log; exit 1; }
+KLAYOUT ?= klayout
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_LEFS_acd_tile := $(KIT_LEFS)
+GDS_LEFS_acd_top := $(KIT_LEFS) $(abspath $(BUILD)/acd_tile/views/acd_tile.lef)
+GDS_FILES_acd_tile := $(KIT_GDS)
+GDS_FILES_acd_top := $(KIT_GDS) $(abspath $(BUILD)/acd_tile/final/acd_tile.gds)
 
-$(BUILD)/acd_tile/views/acd_tile_%.lib: $(BUILD)/acd_tile/stamps/views.sum
-	@mkdir -p $(@D)
-	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb CORNERS=$$(echo $* | tr A-Z a-z) VIEW=lib \
-	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/acd_tile/logs/views_$*.log 2>&1 \
-	  || { tail -30 $(BUILD)/acd_tile/logs/views_$*.log; exit 1; }
+# The kit has no layout of the SRAM, which stays an empty cell, a black box to sign-off.
+# $(1) design
+define gds_rule
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final.odb flow/merge_gds.py
+	$(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out_file=$$@.part \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS_$(1))" \
+	  -rd "gds_files=$(GDS_FILES_$(1))" -rd "empty_cells=fakeram_*" -r flow/merge_gds.py \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@mv $$@.part $$@
+endef
 
-$(BUILD)/acd_tile/stamps/views.sum: $(BUILD)/acd_tile/place.odb flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_acd_tile) FORCE
-	$(content_stamp)
+$(eval $(call gds_rule,acd_tile))
+$(eval $(call gds_rule,acd_top))
+
+$(BUILD)/acd_top/final/acd_top.gds: $(BUILD)/acd_tile/final/acd_tile.gds $(BUILD)/acd_tile/views/acd_tile.lef
+
+# $(1) level, $(2) design, $(3) mode
+define final_report
+$(BUILD)/$(2)/reports/final_$(3)_metrics.txt: $(BUILD)/$(2)/stamps/final_report_$(3).sum
+	@mkdir -p $(BUILD)/$(2)/reports
+	DESIGN=$(2) RESULTS=$(BUILD)/$(2) INPUT=$(BUILD)/$(2)/final.odb MODE=$(3) \
+	  $(LAYOUT) flow/report_final.tcl > $(BUILD)/$(2)/logs/report_final_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/logs/report_final_$(3).log; exit 1; }
+	@echo "$(2) routed, $(3) mode:"; cat $$@
+
+$(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
+	$$(content_stamp)
+
+$(1)-final-report: $(BUILD)/$(2)/reports/final_$(3)_metrics.txt
+endef
+
+$(foreach mode,func shift,$(eval $(call final_report,tile,acd_tile,$(mode))))
+$(foreach mode,func shift,$(eval $(call final_report,top,acd_top,$(mode))))
+
+# Views of a routed level, each in a session of its own: the abstract, and a timing model
+# a corner from constraints without the outside drivers.
+VIEW_CORNERS := SS TT FF
+level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+# $(1) design
+define level_views_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.sum
+	@mkdir -p $$(@D)
+	DESIGN=$(1) RESULTS=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/final.odb CORNERS=ss VIEW=lef \
+	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/logs/views_lef.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/views_lef.log; exit 1; }
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sum
+	@mkdir -p $$(@D)
+	DESIGN=$(1) RESULTS=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/final.odb CORNERS=$$$$(echo $$* | tr A-Z a-z) VIEW=lib \
+	  $(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/stamps/views.sum: $(BUILD)/$(1)/final.odb flow/abstract.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(1)) FORCE
+	$$(content_stamp)
+endef
+
+$(eval $(call level_views_rules,acd_tile))
+$(eval $(call level_views_rules,acd_top))
 
 tile-views: $(TILE_VIEWS)
 
 # --- pictures and the floorplan check
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl flow/config/%.tcl
-	DESIGN=$* RESULTS=$(BUILD)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	DESIGN=$* RESULTS=$(BUILD)/$* STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -30 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl flow/config/%.tcl
+	DESIGN=$* RESULTS=$(BUILD)/$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	  > $(BUILD)/$*/logs/picture_final.log 2>&1 || { tail -30 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+
+$(BUILD)/acd_top/final.png: $(BUILD)/acd_tile/views/acd_tile.lef
 
 pictures: $(BUILD)/acd_tile/place.png $(BUILD)/acd_top/place.png
 
@@ -186,10 +253,46 @@ check-floorplan: $(BUILD)/acd_tile/place.odb $(BUILD)/acd_top/place.odb
 	DESIGN=acd_tile RESULTS=$(BUILD)/acd_tile INPUT=$(BUILD)/acd_tile/place.odb $(LAYOUT) flow/check_floorplan.tcl
 	DESIGN=acd_top RESULTS=$(BUILD)/acd_top INPUT=$(BUILD)/acd_top/place.odb $(LAYOUT) flow/check_floorplan.tcl
 
+# --- routed levels and their hand-off
+
+tile-route: $(BUILD)/acd_tile/final/acd_tile.gds tile-final-report $(BUILD)/acd_tile/final.png
+top-route: $(BUILD)/acd_top/final/acd_top.gds top-final-report $(BUILD)/acd_top/final.png
+route: tile-route top-route
+
+# GDS, abstract, timing models, netlist, parasitics, constraints and scan chains of each level
+HANDOFF := $(BUILD)/handoff
+
+# $(1) design
+define handoff_rules
+$(HANDOFF)/$(1)/ready: $(BUILD)/$(1)/final/$(1).gds $(call level_views,$(1)) \
+	$(BUILD)/$(1)/reports/final_func_metrics.txt $(BUILD)/$(1)/reports/final_shift_metrics.txt
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).def $$(@D)/
+	cp $(BUILD)/$(1)/final/$(1)_*.spef $(BUILD)/$(1)/final/$(1).*.sdc $$(@D)/
+	cp $(call level_views,$(1)) $(BUILD)/$(1)/scan_chains.txt $$(@D)/
+	@touch $$@
+endef
+
+$(eval $(call handoff_rules,acd_tile))
+$(eval $(call handoff_rules,acd_top))
+
+handoff: $(HANDOFF)/acd_tile/ready $(HANDOFF)/acd_top/ready
+
+# Every level to GDS, then one whole sign-off a level, the tile first.
+signoff: route handoff
+	signoff run signoff/acd_tile.toml --out $(BUILD)/signoff/acd_tile
+	signoff run signoff/acd_top.toml --out $(BUILD)/signoff/acd_top
+
 # --- sign-off's early checks on the placed layouts, and what CI runs
 
 early: $(BUILD)/acd_tile/place.odb $(BUILD)/acd_top/place.odb
 	signoff run signoff/acd_tile.toml --early $(BUILD)/acd_tile/place.def
 	signoff run signoff/acd_top.toml --early $(BUILD)/acd_top/place.def
 
-ci: place check-floorplan
+# The flow runs through detailed routing as far as it goes, and the routed levels are held
+# to their checks. A miss fails unless signoff/pending lists its key.
+ci-flow:
+	-$(MAKE) -k route
+	tclsh flow/check_flow.tcl $(BUILD) signoff/pending acd_tile acd_top
+
+ci: place check-floorplan ci-flow

@@ -27,10 +27,20 @@ Running the flow
      - placement with its reports in both modes
    * - ``make place``
      - both levels, the top after the tile's views
+   * - ``make tile-route``, ``make top-route``
+     - clock tree, routing, ECO, fill, GDS, reports in both modes and ``build/LEVEL/final.png``
+   * - ``make route``
+     - both levels, the top after the routed tile's views
    * - ``make tile-views``
      - the tile's LEF abstract and one timing model a corner, for the top
+   * - ``make handoff``
+     - ``build/handoff/LEVEL``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and scan chains of both levels
+   * - ``make signoff``
+     - every level to GDS, then sign-off of the tile and of the top, one at a time
    * - ``make check-floorplan``
      - the floorplan and scan check on both placed levels
+   * - ``make ci-flow``
+     - the flow through routing as far as it goes, and the routed levels' checks
    * - ``make pictures``
      - ``build/acd_tile/place.png``, ``build/acd_top/place.png`` and a picture of the spine's centre
 
@@ -97,6 +107,30 @@ Stages
      - ``report_place.tcl``
      - ``reports/``
      - timing in each mode, design rules, utilization and a trial global route
+   * - clock tree
+     - ``cts.tcl``
+     - ``cts.odb``
+     - clock gates next to their registers, trees, SRAM and tile clock pins, scan order by clock leaf, repair at SS and FF
+   * - global route
+     - ``global_route.tcl``
+     - ``global_route.odb``
+     - global routes, repair on them
+   * - route
+     - ``route.tcl``
+     - ``route.odb``, ``route.spef``
+     - detailed routing, then extraction
+   * - ECO
+     - ``eco.tcl``
+     - ``eco.odb``
+     - one round of repair on the extracted parasitics, routed incrementally, when any path fails
+   * - final
+     - ``final.tcl``
+     - ``final.odb``, ``final/``
+     - fill, DEF, netlist and SPEF of each corner
+   * - GDS
+     - ``merge_gds.py``
+     - ``final/LEVEL.gds``
+     - the DEF streamed with the kit's cell layouts and the tile's GDS
 
 The library set-up copies the RVT and LVT Liberty files of the kit at SS, TT and FF into
 ``build/lib``, with the SRAM's view beside them. No SLVT file is ever copied or read, and
@@ -179,53 +213,49 @@ otherwise count into every arc, in one session a corner.
 Tile floorplan
 --------------
 
-The tile is 185.328 x 120.96 um. Its eight SRAM macros (16.72 x 84 um, pins on the left
+The tile is 207.36 x 138.24 um. Its eight SRAM macros (16.72 x 84 um, pins on the left
 edge on M4, M1 to M4 blocked) stand in one row across the middle as four face-to-face
 pairs. The halves of one bank form a pair. The left half is mirrored (MY), so that its pins
-face the right half's across a pin channel, and the pairs stand back to back, flush with
-the core's west and east edges. Engine streams enter on the north edge (R0) and
-everything else uses the south edge, which faces the spine.
+face the right half's across a pin channel, and the pairs stand back to back, 1.08 um
+apart, with the outer ones flush with the core's west and east edges. Engine streams enter
+on the north edge (R0) and everything else uses the south edge, which faces the spine.
 
-The width comes from the macro row. Eight macros take 133.76 um. Each macro has 267 pins
-at a 0.288 um pitch, and at the middle of a channel about half of a pair's 534 wires are
-still on their way north or south. M3 and M5 give 48 vertical tracks per um together, so
-270 wires need 5.6 um of fully used tracks, and about twice that with the pin escapes on
-M4 and the vias. The four channels therefore take about 12 um each, which gives 185 um
-and also suits the die's ratio below.
+The row leaves two strips for the cells, one above and one below, and every east-west
+wire of the tile runs in them on M2 and M4, since M1 to M4 are blocked over the macros
+and M5 runs north-south. The write data cross the north strip from the ingress to all
+four banks, and the read data and the crossbar buses cross the south strip. That wiring,
+not the cell area, sets the size. A channel cannot take cells either, because a cell there
+would have to reach round the row through a strip, so the flow puts a soft placement
+blockage over each channel.
 
-The height comes from the first synthesis, and the cells must fit in the two strips
-above and below the row. A channel cannot take cells, because nothing can route sideways
-past the macros in the tile's layers (M1 to M4 are blocked and M5 runs north-south), so
-a cell there has to reach round the row through a strip. The flow therefore puts a soft
-placement blockage over each channel. The first synthesis gave 3,502 um2 of logic
-(20,746 cells with the macros, 8,601 of them registers), which grew to 4,696 um2 at
-placement with the scan flops, the scan enable tree and repair. Two strips of 185 um by
-16.9 um hold that at 75% density. We chose the height from trial placements and their
-global routes:
+We chose the size from global routes after the clock tree and repair, with a quarter of
+the M2 to M5 tracks held back for the router, and from detailed routes of the candidates:
 
 .. list-table::
    :header-rows: 1
 
-   * - Tile height
-     - Placed utilization
-     - Congested gcell edges (trial global route)
-   * - 114.48 um, row toward the spine edge
-     - 57.2%
-     - 11,470
-   * - 116.64 um, row across the middle
-     - 56.3%
-     - 1,258
-   * - 118.80 um, row across the middle
-     - 53.6%
-     - 182
-   * - 120.96 um, row across the middle
-     - 51.8%
-     - 54
+   * - Tile (um)
+     - Global route overflow
+     - Detailed route
+   * - 185.3 x 120.96
+     - 38,009
+     - stopped at 54,249 violations after ten passes
+   * - 185.3 x 129.6
+     - 6,085
+     - not run
+   * - 185.3 x 138.24
+     - 1,081
+     - not run
+   * - 205.2 x 138.24
+     - 183
+     - 3 violations where back-to-back pairs abut
+   * - 207.36 x 138.24, pairs 1.08 um apart
+     - 548 edges, none short of tracks
+     - clean in under a minute
 
-At 120.96 um the placed utilization is 51.8%, which the clock tree and hold repair will
-raise by a few points. It stays under the 62% target because the channels, about
-3,500 um2, count as free area but cannot take cells. A smaller tile either overfills the
-strips or breaks the die's outline.
+The width keeps the top's outline near 2.7 : 1 as the height grows, and goes to the four
+pin channels, 17.3 um each. The placed utilization is about 32%, and 37% once routed,
+well under the 62% target.
 
 The tile's power grid has M1 and M2 rails under the rows and M5 straps (0.312 um wide,
 a VDD and VSS pair every 5.4 um) over the whole tile, macros included. The straps cross
@@ -236,7 +266,7 @@ macro row on M5. The pins are placed after the grid, so none lands under a strap
 Top floorplan
 -------------
 
-The top is 796.608 x 306.72 um (2.60 : 1). Tiles 0 to 3 form the north row (R0) and tiles
+The top is 884.736 x 341.28 um (2.59 : 1). Tiles 0 to 3 form the north row (R0) and tiles
 4 to 7 the south row (MX), west to east, so that every tile has its engine edge on the
 die edge and its spine edge on the spine. The widths and heights follow from the tile.
 
@@ -248,20 +278,20 @@ die edge and its spine edge on the spine. The widths and heights follow from the
    * - west and east columns
      - 12.096 um each
    * - four tiles
-     - 4 x 185.328 um
+     - 4 x 207.36 um
    * - three channels between tiles
      - 10.368 um each
    * - engine edge margins, north and south
      - 2.16 um each
    * - two tile rows
-     - 2 x 120.96 um
+     - 2 x 138.24 um
    * - spine
      - 60.48 um
 
 The spine is sized by its wiring. At a spine of 49.68 um (a die of 2.69 : 1) the trial
 global route left 7,390 congested gcell edges, mostly on M4 and M6 at the tiles' spine
 edges, where each tile brings 745 pins. At 56.16 um (2.63 : 1) it left 2, and at 60.48 um
-none, so we took 60.48 um and a die of 2.60 : 1.
+none, so we took 60.48 um. These trials were made with the first, smaller tile.
 
 Each engine port sits straight over its tile's pin on the die edge. Descriptors,
 completions, the ring, clocks, reset and scan enter on the west edge beside the spine.
@@ -270,6 +300,12 @@ half south of the spine. Its three stages are held to regions: the first fills t
 column, the second stands in a 24 um wide box at the centre of the spine, and the third
 fills the east column, so that the bus crosses the die in three hops of about 390 um.
 The placer keeps every other cell out of a region, so a region is sized to its group.
+The crossbar captures each producer's beat beside its tile and drives each consumer from
+an output register beside its tile, as its RTL describes, and regions hold them there: the
+capture registers of tile k stand in the spine along its ``xbar_tx`` pins and the output
+registers along its ``xbar_rx`` pins. Left free, the placer pulled both to the centre of
+the spine, and the wire to the tile then took up to 500 ps more than the spine edge's
+budget.
 
 The top's grid has M1 and M2 rails and M5 straps where the spine, columns and channels
 have rows, M8 straps (1.6 um, a pair every 10.8 um) across the die and M9 straps (1.6 um,
@@ -336,13 +372,54 @@ port. Repairs leave the leaf nets as built, since they would otherwise rebuild t
 long chains, and only add repeaters to the trunk. The tile's tree has 947 leaf buffers and
 the top's 1,024, and neither level breaks a slew or load limit in the shift mode.
 
+Clock tree
+----------
+
+Each clock gets one tree of LVT buffers (``BUFx4`` to ``BUFx16f``), bounded to 30 ps of
+skew, with its wires estimated on M5 in the tile and M6 at the top, where it is routed.
+Three things are done around the tree builder.
+
+Clock gates are first moved to the median place of their registers. A gate left beside
+its enable logic (the ingress skid gates stood at the spine edge, their registers at the
+engine edge) is clocked well ahead of its registers through a long subtree, and its gating
+check loses that time.
+
+The SRAM clock pins are taken off before the tree and hung on the ungated register tree
+afterwards, each through a buffer of its own beside the pin. The flow picks the tap whose
+arrival lands the pin 10 ps before the registers' mean arrival, and checks the result.
+Built as sinks, the macros would get a tree of their own, clocked far from the registers
+that talk to them. Hold into the SRAM asks for 50 ps, and an earlier SRAM clock would give
+it more, but the write data of the east bank cross the whole tile from the ingress and
+take that time from their setup. With the SRAMs 50 ps early they missed setup by 165 ps
+after routing, while hold into the SRAMs kept 48 ps or more at FF, so 10 ps is enough.
+
+The scan chains are then put in the order of the clock leaves, so that two neighbours on
+a chain share every clock buffer but the last. In the location order of the stitch, 765
+scan inputs missed hold by up to 15 ps after the tree, because the skew between two
+branches and the derate on the unshared part of the tree exceed a flop's clock-to-output.
+With the leaf order 29 did. The walk only looks ahead 32 registers along the chain, which
+keeps the chain's wire within twice its first length.
+
+At the top the tiles' clock pins are sinks, and the tree builder balances each with the
+latest clock latency of the tile's model. The tile's registers sit at their mean arrival,
+about 20 ps earlier, so the flow holds each tile pin back with buffers until that mean
+meets the top's own registers. The tile's views give the mean beside each model
+(``acd_tile_SS.clock``).
+
+Repair after the tree, on the global routes and in the ECO works at SS and FF together.
+Hold repair may use the ``HB`` delay cells, which the rest of the flow leaves alone. Every
+input with its 0 ps minimum delay needs about 45 ps at FF after the tree, because the
+budget counts from the reference register's early arrival and the capturing register's
+late arrival is 5% on each side away from it, so most hold buffers sit behind the inputs.
+Every port that switches also gets a buffer at placement, as sign-off asks.
+
 Floorplan check
 ---------------
 
 ``flow/check_floorplan.tcl`` holds a placed level and the flow's settings to the
 floorplan and scan targets, and exits with 1 if any check fails. It checks that every
 cell is placed and none stands within a macro's halo, the tile's placed utilization
-(between 50% and the 62% target), the macro row and its orientations (MY, R0 four times,
+(at most the 62% target), the macro row and its orientations (MY, R0 four times,
 west to east), the tiles' rows, orientations and channels (at most 12 um) and the die's
 ratio (2.7 : 1 within 5%), the edge of every pin, the routing and pin layers against the specification's
 limits (tile M5, top M7), the supply layers (no strap on M6 or M7 at the top), and that
@@ -387,7 +464,91 @@ Results at placement
      - 54
      - 0
 
-These are placement figures on estimated wires with ideal clocks. Hold is repaired after
-the clock tree, and the worst hold ends at placement are scan inputs, whose 0 ps minimum
-delay meets the 8 ps uncertainty. The top is timed with the tile's models written from
-its placed database. No clock tree, routing, extraction or sign-off run has been made.
+These are placement figures of the first floorplan (a tile of 185.328 x 120.96 um and the
+first synthesis) on estimated wires with ideal clocks. Hold is repaired after the clock
+tree.
+
+Results after routing
+---------------------
+
+The tile's figures come from the flow's own timer on extracted parasitics, and from a
+sign-off run of its slack, electrical and clock checks on the same GDS. Paths through the
+SRAM are estimates, since its timing view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acd_tile``
+   * - cells, cell area, utilization
+     - 32,665, 5,815 um2, 38.1%
+   * - setup WNS / TNS at SS, functional, flow
+     - +29.2 ps / 0
+   * - setup WNS at SS, functional, sign-off
+     - +32.4 ps
+   * - hold WNS at FF, functional, flow and sign-off
+     - +7.9 ps and +10.6 ps
+   * - setup and hold WNS, shift
+     - +3,808 ps and +7.9 ps
+   * - clock latency of the registers at SS
+     - 265 to 343 ps
+   * - router violations, unrouted nets
+     - 0, 0
+
+Sign-off's clock check fails on port skew at SS: three of the 1,576 registers on port
+paths are clocked more than 43.5 ps (5% of the period) from the mean, the worst
+``u_ingress.u_slice.ready_q`` at 341 ps against a mean of 283 ps. Its slack, electrical and
+other clock checks pass.
+
+The top does not route yet. With the crossbar's registers beside their tiles, the global
+route leaves a few gcell edges short of tracks in the spine's centre, and the router stops
+at its 25 minute limit with 52,223 violations (shorts and end-of-line rules on M2, M4, M6
+and M7 around x = 590 um), falling too slowly to close. Its timing is far from met, with the
+reasons below, so its ECO stage passes the database through, and the reports, GDS and views
+are made from that state for the stages after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acd_top``
+   * - cells, cell area, utilization
+     - 87,088, 12,261 um2, 18.8%
+   * - setup WNS / TNS at SS, functional
+     - -584.6 ps / -1,291,706 ps over 7,197 endpoints
+   * - hold WNS at FF, functional and shift
+     - -41.2 ps and -39.8 ps
+   * - clock latency of the top's registers at SS
+     - 797 to 910 ps
+   * - router violations
+     - 52,223
+
+The failing paths at placement, with ideal clocks, show the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Cause
+   * - ``u_core_reset.stages`` to ``u_tile7/rst_n``
+     - -201 ps after the tree
+     - one reset register feeds all eight tiles, about 700 um apart, inside the spine edge's budget
+   * - ``u_xbar.g_capture[0].captured_data`` to ``u_xbar.g_output[3].output_data``
+     - -153 ps
+     - about 650 um of repeated wire and the mux in one cycle
+   * - ``u_alloc.head`` to ``u_alloc.read``
+     - -181 ps
+     - the allocator's logic and a long last wire to ``read``
+   * - ``u_tile3`` to ``u_chain_table.hop_done_chain_q``
+     - -190 ps
+     - the east tile's completion reaches the chain table in the west
+
+The top's clock latency follows from balancing its registers with the tiles' own, about
+300 ps inside each tile, and the 5% derates on so long a tree make every input with a 0 ps
+minimum delay need about 70 ps of hold delay at FF.
+
+The ECO stage had work to do on every build of the tile so far: the write data of the east bank
+lost 70 to 165 ps between global and detailed routing, where their last wire detoured
+across the congested north strip, and sizing and buffering on the extracted parasitics
+won it back.

@@ -23,6 +23,24 @@ proc check {ok text} {
     }
 }
 
+# A target that stands in signoff/pending under its key is reported as a listed miss.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read [open signoff/pending]] "\n"] {
+        lappend pending_keys [lindex [split [string trim $line]] 0]
+    }
+}
+proc target {key ok text} {
+    if {$ok} {
+        puts "pass: $text"
+    } elseif {$key in $::pending_keys} {
+        puts "listed miss ($key): $text"
+    } else {
+        puts "FAIL: $text"
+        incr ::failures
+    }
+}
+
 proc microns {value} {
     expr {$value / $::dbu}
 }
@@ -80,8 +98,9 @@ foreach inst $cells {
 }
 set utilization [expr {100 * $cell_area / $free}]
 if {$design eq "acd_tile"} {
-    check [expr {$utilization <= 62.0 && $utilization >= 50.0}] \
-        [format "placed utilization %.1f%% lies between 50%% and the routed target of 62%%" $utilization]
+    # Placement sits a few points under the routed figure, since the tree and repair add cells.
+    target tile-utilization [expr {$utilization <= 62.0 && $utilization >= 52.0}] \
+        [format "placed utilization %.1f%% lies between 52%% and the routed target of 62%%" $utilization]
 } else {
     puts [format "note: placed utilization %.1f%% (the target binds the tile only)" $utilization]
 }

@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF (OpenROAD reads no database of the layout tool)
+# Picture of a placed or routed level, from its DEF (OpenROAD reads no database of the layout tool)
 
 set design $::env(DESIGN)
 set results $::env(RESULTS)
@@ -12,14 +12,19 @@ read_lef $platform/lef/fakeram_256x128.lef
 foreach block $hard_blocks {
     read_lef build/$block/views/$block.lef
 }
-read_def $results/place.def
+set stage $::env(STAGE)
+if {$stage eq "final"} {
+    read_def $results/final/$design.def
+} else {
+    read_def $results/place.def
+}
 
-# cells and macros, without the supply straps and taps
+# cells, macros and wires, without the supply straps, taps and fill
 save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-    -display_option {{Instances/Physical/*} false} $results/place.png
+    -display_option {{Instances/Physical/*} false} $results/$stage.png
 
 # The whole top draws no standard cell at this width: a second picture shows the spine's centre.
 if {[info exists detail_area]} {
     save_image -area $detail_area -width 1600 -display_option {{Nets/Power} false} \
-        -display_option {{Nets/Ground} false} -display_option {{Instances/Physical/*} false} $results/place_detail.png
+        -display_option {{Nets/Ground} false} -display_option {{Instances/Physical/*} false} $results/${stage}_detail.png
 }

@@ -7,6 +7,9 @@ global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 
+# A buffer at every port that switches, as sign-off asks, placed at its pin; repairs keep it.
+buffer_ports
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -260,8 +260,10 @@ proc buffer_tree {net leaf_fanout trunk_fanout leaf_buffer trunk_buffer} {
         set next {}
         set index 0
         foreach group [split_groups $sinks $fanout] {
+            # Buffer and net take different names: a net named like an instance confused the
+            # parasitics reader, which then found no parasitics on the tree's nets.
             set name [$net getName]_tree_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set branch [odb::dbNet_create $block $name]
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
@@ -288,4 +290,113 @@ proc buffer_tree {net leaf_fanout trunk_fanout leaf_buffer trunk_buffer} {
     foreach object $built {
         $object setDoNotTouch 1
     }
+}
+
+# The next scan input that a net reaches, behind any repeaters: an SI pin, a block's scan
+# input, or the chain's output port.
+proc scan_load {net port} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$port in [$net getBTerms]} {
+            return $port
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+                return $iterm
+            }
+            if {[is_repeater $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# Chain k as runs of registers between blocks: {source registers sink} each, with the net
+# that feeds the run and the pin or port that its last register feeds.
+proc chain_runs {index} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_out\[$index\]]
+    set net [input_net scan_in\[$index\]]
+
+    # the input port's own buffer stays: the chain starts at its output
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set runs {}
+    set source $net
+    set run {}
+    while {1} {
+        set load [scan_load $net $port]
+        if {$load eq "NULL"} {
+            error "scan chain $index ends before scan_out\[$index\]"
+        }
+        if {$load eq $port} {
+            # the port's own buffer stays: the chain ends at its input
+            set from [driver [$port getNet]]
+            if {$from ne "NULL" && [is_repeater [$from getInst]]} {
+                set load [[$from getInst] findITerm A]
+            }
+            lappend runs [list $source $run $load]
+            return $runs
+        }
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend runs [list $source $run $load]
+            set inst [$load getInst]
+            regexp {scan_in\[([0-9]+)\]} [[$load getMTerm] getName] -> inner
+            set net [output_net [$inst findITerm scan_out\[$inner\]]]
+            set source $net
+            set run {}
+            continue
+        }
+        set inst [$load getInst]
+        lappend run $inst
+        set net [output_net [$inst findITerm QN]]
+    }
+}
+
+# A run reordered so that registers on one clock leaf follow each other where they lie
+# close along the run: from each register the walk goes on to the nearest register of the
+# same leaf among the next few, or else to the next one. The hold check between
+# neighbours then sees only the skew inside one leaf, and the chain stays short.
+proc leaf_order {registers window} {
+    set leaves {}
+    set places {}
+    foreach inst $registers {
+        dict set leaves $inst [[[$inst findITerm CLK] getNet] getName]
+        dict set places $inst [$inst getLocation]
+    }
+    set remaining [lrange $registers 1 end]
+    set order [list [lindex $registers 0]]
+    while {[llength $remaining]} {
+        set current [lindex $order end]
+        lassign [dict get $places $current] x y
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach inst [lrange $remaining 0 [expr {$window - 1}]] {
+            if {[dict get $leaves $inst] eq [dict get $leaves $current]} {
+                lassign [dict get $places $inst] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        lappend order [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+    }
+    return $order
 }

@@ -35,6 +35,14 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
 }
 
 source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE)
+
+# After the tree, port budgets count from the registers' mean clock arrival, which the
+# constraints measure on the parasitics that the stage names.
+if {[info exists parasitics]} {
+    set ::clock_tree_built 1
+    {*}$parasitics
+}
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc [set sdc_$mode]

@@ -94,4 +94,42 @@ set half_height [expr {[area $centre] / $region_density / $centre_width / 2}]
 region bypass_centre [list [expr {($die_width - $centre_width) / 2}] [expr {$spine_middle - $half_height}] \
     [expr {($die_width + $centre_width) / 2}] [expr {$spine_middle + $half_height}]] $centre
 
+# The crossbar captures each producer's beat next to its tile and drives each consumer from an
+# output register next to its tile: the capture registers stand along the tile's transmit
+# pins and the output registers along its receive pins, in the spine beside the tile. Left
+# free, the placer pulls both to the centre, and the tile's own budget of the spine edge
+# then holds the wire across half the die.
+proc pin_span {inst pattern} {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]
+}
+
+foreach name $tile_instances {
+    set index [lsearch $tile_instances $name]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    foreach {kind pins patterns} [list \
+        capture xbar_tx_* [list "^u_xbar\\.g_capture\\\[$index\\\]\\." "^u_xbar\\.route_q\\\[$index\\\]"] \
+        output xbar_rx_* [list "^u_xbar\\.g_output\\\[$index\\\]\\." "^u_xbar\\.rx_valid\\\[$index\\\]"]] {
+        lassign [pin_span $inst $pins] x0 x1
+        set group [members $patterns]
+        set height [expr {[area $group] / $region_density / ($x1 - $x0)}]
+        if {$index < 4} {
+            set y1 [expr {[$box yMin] / $dbu - $macro_halo_y}]
+            set y0 [expr {$y1 - $height}]
+        } else {
+            set y0 [expr {[$box yMax] / $dbu + $macro_halo_y}]
+            set y1 [expr {$y0 + $height}]
+        }
+        region xbar_${kind}_$index [list $x0 $y0 $x1 $y1] $group
+    }
+}
+
 write_db $::env(OUTPUT)

@@ -56,6 +56,38 @@ set detail_area {298 100 498 206}
 # scan
 set core_chains 16
 set tile_core_chains 8
+# scan order after the tree: registers looked ahead for one on the same clock leaf
+set scan_leaf_window 32
 # scan enable tree: loads a leaf buffer and a trunk buffer drive, and their cells
 set scan_enable_fanout {16 8}
 set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# clock tree: LVT buffers, clock wires estimated on M6. The tiles are sinks with their own
+# insertion delay, which their timing models give, and no macro clock pin is hung by hand.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M6
+set clock_max_skew 30
+set hung_clock_macros {}
+set hung_clock_pin clk
+# tiles' clock pins held back by up to this many buffers, to within this much (ps)
+set block_clock_buffer BUFx4_ASAP7_75t_L
+set block_clock_buffers 8
+set block_clock_tolerance 5
+
+# repair after the tree (ps, %)
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 30
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global routing: share of each layer's tracks held back for the router's own use. M6 and
+# M7 have few pins and vias to reach, and over the tiles they carry the spine's buses.
+set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
+
+# detailed routing, ECO (ps) and fill
+set route_iterations 64
+set eco_reach 200
+# The spine's centre does not route clean yet: the router stops after this long and the
+# stages after it go on from its best result (s).
+set route_time_limit 1500
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

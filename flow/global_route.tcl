@@ -1,0 +1,31 @@
+# Global routing, then repair on the routed estimates. A few gcell edges left short of
+# tracks are passed on to the detailed router, whose violations are the measure.
+
+set parasitics {estimate_parasitics -placement}
+source flow/setup.tcl
+file mkdir $results/reports
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair at both corners on the routes, which are updated where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner [lindex $corners 0] -group_path_count 5 -format end
+report_checks -path_delay min -corner [lindex $corners end] -group_path_count 5 -format end
+puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+write_db $::env(OUTPUT)
