@@ -697,16 +697,26 @@ module acd_alloc
     end
   end
 
-  // Checks. They wait for a known reset, which is unknown at power-up until the reset pipeline
-  // has filled.
+  // The checks start after the first reset. In gate-level runs from a random power-up state the
+  // reset pipeline holds random values for its first cycles, and this flag, which feeds nothing
+  // but the checks, starts at zero.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // checks
   for (genvar c = 0; c < NUM_TILES; c++) begin : g_check_consumer
-    a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
         !(credit[c] && !issue[c] && credit_count[c] == CREDIT_BITS'(XBAR_FIFO_DEPTH - 1)));
   end
 
   for (genvar k = 0; k < NUM_CHAINS; k++) begin : g_check_chain
     for (genvar h = 0; h < MAX_HOPS; h++) begin : g_check_hop
-      a_unit_available : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      a_unit_available : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
           !(issued[k][h] && !reported[k][h] && count_zero[k][h]));
     end
   end

@@ -639,12 +639,22 @@ module acd_chain_table
     end
   end
 
-  // Checks. They wait for a known reset, which is unknown at power-up until the reset pipeline
-  // has filled.
-  a_slot_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // The checks start after the first reset. In gate-level runs from a random power-up state the
+  // reset pipeline holds random values for its first cycles, and this flag, which feeds nothing
+  // but the checks, starts at zero.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // checks
+  a_slot_free : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
       !(check_valid && slot_busy == '1));
   for (genvar c = 0; c < NUM_TILES; c++) begin : g_check_queue
-    a_queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
         !(push[c] && !take[c] && queue_count[c] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
   end
 

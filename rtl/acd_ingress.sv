@@ -4,8 +4,9 @@
 // producer whose TLAST has not yet been taken, and are given a segment and position on the
 // way into a 4-beat skid. From the skid we write in order, up to two beats a cycle into
 // banks that the reader leaves free, which catches up a beat that a read delayed, and
-// report each unit once it is written. A beat that breaks the TKEEP format is stored as a
-// null TLAST beat, and the rest of its job is taken and dropped.
+// report each unit once it is written, or once it is sure to be written in the next cycle.
+// A beat that breaks the TKEEP format is stored as a null TLAST beat, and the rest of its
+// job is taken and dropped.
 
 module acd_ingress
   import acd_pkg::*;
@@ -329,6 +330,7 @@ module acd_ingress
   logic                 second_ends_unit;
   logic                 first_go;
   logic                 second_go;
+  logic                 second_ahead;
   logic [2:0]           written;
 
   assign first = skid_head_q;
@@ -344,6 +346,15 @@ module acd_ingress
   assign second_go = first_go & (skid_count_q > 3'd1) & ~read_busy[second_tag.bank]
                    & (first_tag.bank != second_tag.bank) & ~(first_ends_unit & second_ends_unit);
   assign written = 3'(first_go) + 3'(second_go);
+
+  // A second beat that ends its unit in an odd bank and waits only for a read is reported
+  // now. Odd banks hold second beats of units, which are never read in two cycles in a row,
+  // so the beat is written at the head of the skid in the next cycle, and the unit's first
+  // read comes at least four cycles after its report. Without this, a hop of 4n + 2 beats
+  // leaves the reader on banks 0 and 1 while the next hop writes its first unit there, and
+  // the port loses a cycle.
+  assign second_ahead = first_go & (skid_count_q > 3'd1) & read_busy[second_tag.bank]
+                      & second_tag.bank[0] & ~first_ends_unit;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank_write
     logic first_here;
@@ -371,20 +382,25 @@ module acd_ingress
   // unit reports
   logic         unit_valid_q;
   unit_report_t unit_q;
+  logic         ahead_q;
   logic         first_reports;
+  logic         second_reports;
 
-  assign first_reports = first_go & first_ends_unit;
+  assign first_reports = first_go & first_ends_unit & ~ahead_q;
+  assign second_reports = (second_go & second_ends_unit) | second_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       unit_valid_q <= 1'b0;
       unit_q <= '0;
+      ahead_q <= 1'b0;
     end else begin
-      unit_valid_q <= first_reports | (second_go & second_ends_unit);
+      unit_valid_q <= first_reports | second_reports;
+      ahead_q <= second_ahead;
       if (first_reports) begin
         unit_q <= '{chain: first_tag.chain, hop: first_tag.hop, last: first_tag.last,
                     single: first_tag.last & ~first_tag.bank[0]};
-      end else if (second_go && second_ends_unit) begin
+      end else if (second_reports) begin
         unit_q <= '{chain: second_tag.chain, hop: second_tag.hop, last: second_tag.last,
                     single: second_tag.last & ~second_tag.bank[0]};
       end
@@ -393,6 +409,21 @@ module acd_ingress
 
   assign unit_valid = unit_valid_q & ~reset;
   assign unit = unit_q;
+
+  // The checks start after the first reset. In gate-level runs from a random power-up state the
+  // reset pipeline holds random values for its first cycles, and this flag, which feeds nothing
+  // but the checks, starts at zero.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check. A unit reported ahead of its second beat has that beat written in the next cycle.
+  a_ahead_written : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+      !(ahead_q && !first_go));
 
   // format errors
   logic       error_valid_q;

@@ -66,6 +66,17 @@ module acd_xbar
     end
   end
 
+  // The checks start after the first reset. In gate-level runs from a random power-up state the
+  // reset pipeline holds random values for its first cycles, and this flag, which feeds nothing
+  // but the checks, starts at zero.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // mux and output register
   for (genvar o = 0; o < NUM_TILES; o++) begin : g_output
     logic [NUM_TILES-1:0] senders;
@@ -112,9 +123,9 @@ module acd_xbar
     assign rx_data[o] = output_data;
     assign rx_tag[o] = output_tag;
 
-    // A single sender per output. Checks wait for a known reset, which is unknown at power-up until
-    // the reset pipeline has filled.
-    a_one_sender : assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(senders));
+    // a single sender per output
+    a_one_sender : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+        $onehot0(senders));
   end
 
 endmodule

@@ -55,8 +55,8 @@ step "signoff acd_tile lock,design,bench" \
     signoff_step tile_source signoff/acd_tile.toml --only lock,design,bench \
     --out build/signoff/ci_tile_source -j "$threads"
 
-# mixed job lengths, kept outside the sign-off bench while they fail
-step "bench runs with mixed job lengths" listed_step bench-rate-mixed make bench-extra
+# mixed job lengths, kept outside the sign-off bench
+step "bench runs with mixed job lengths" make bench-extra
 
 # the flow at full size on every level, as far as it goes
 step "flow" make ci-flow THREADS="$threads"
