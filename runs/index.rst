@@ -58,3 +58,33 @@ row says sign-off. Overflow counts congested global-route edges.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r04_tile_routed`
+     - b1ef413
+     - acd_tile
+     - GDS, whole sign-off
+     - +29.2 (sign-off +32.4)
+     - 0
+     - +7.9 (sign-off +10.6)
+     - 0
+     - 0
+     - 5,815
+   * - :doc:`r05_top_first_route`
+     - b1ef413
+     - acd_top
+     - GDS with router violations
+     - -584.6
+     - -1,291,706
+     - -41.2
+     - a few edges (0.15 adjustment)
+     - 52,223
+     - 12,261
+   * - :doc:`r06_floorplan_studies`
+     - 6746729
+     - both
+     - global route studies
+     - see record
+     - n/a
+     - n/a
+     - see record
+     - n/a
+     - n/a
