@@ -295,4 +295,6 @@ ci-flow:
 	-$(MAKE) -k route
 	tclsh flow/check_flow.tcl $(BUILD) signoff/pending acd_tile acd_top
 
-ci: place check-floorplan ci-flow
+# Everything CI runs on a landing, ending with a count of passed and failed steps.
+ci:
+	THREADS=$(THREADS) tests/ci.sh
