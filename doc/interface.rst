@@ -165,7 +165,9 @@ which the credit unit knows from the producer's report of that unit, so
 back-to-back hops leave no gap at the port.
 
 ``tvalid`` and the beat stay stable until the beat is taken, whatever
-``tready`` does. Every stream port has a two-entry register slice beside its
+``tready`` does. ``tdata``, ``tkeep``, ``tlast`` and ``tid`` carry meaning
+only while ``tvalid`` is high, and may be unknown before the first beat after
+a reset. Every stream port has a two-entry register slice beside its
 pins, so a port moves one beat per cycle while ``tready`` is held high.
 
 Rules for the engines
