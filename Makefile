@@ -25,6 +25,7 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 export DONT_USE
 
 .PHONY: all lib synth place route handoff signoff tile-% top-% check-floorplan ci-flow pictures early ci FORCE
+.DEFAULT_GOAL := all
 all: place
 
 # --- library set-up: RVT and LVT cells and the SRAM at SS, TT and FF; never SLVT
@@ -280,8 +281,9 @@ handoff: $(HANDOFF)/acd_tile/ready $(HANDOFF)/acd_top/ready
 
 # Every level to GDS, then one whole sign-off a level, the tile first.
 signoff: route handoff
-	signoff run signoff/acd_tile.toml --out $(BUILD)/signoff/acd_tile
-	signoff run signoff/acd_top.toml --out $(BUILD)/signoff/acd_top
+	-signoff run signoff/acd_tile.toml --out $(BUILD)/signoff/acd_tile
+	-signoff run signoff/acd_top.toml --out $(BUILD)/signoff/acd_top
+	$(MAKE) -k checks
 
 # --- sign-off's early checks on the placed layouts, and what CI runs
 

@@ -54,7 +54,7 @@ foreach level $levels {
             macros [dict get $values illegal_macros] "[dict get $values illegal_macros] illegal macros" \
             supply [dict get $values unconnected_supply_pins] "[dict get $values unconnected_supply_pins] unconnected supply pins" \
             unrouted [dict get $values unrouted_nets] "[dict get $values unrouted_nets] unrouted nets" \
-            drc [dict get $values router_violations] "[dict get $values router_violations] router violations"]
+            drc [expr {[dict get $values router_violations] ne "0"}] "[dict get $values router_violations] router violations"]
         foreach {item bad text} $items {
             if {$bad} {
                 miss flow-$level-$item $text

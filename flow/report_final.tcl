@@ -63,10 +63,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the router's violations, from its last report
-set violations 0
-foreach report [list $results/reports/route_drc.rpt $results/reports/eco_drc.rpt] {
-    if {[file exists $report] && [file mtime $report] >= [file mtime $results/route.odb]} {
+# The router's violations, from the last report written after the stage's input. A report
+# is written before its stage's database, so it is compared with the database it started
+# from. With no such report the count stays unknown, which fails the flow check.
+set violations unknown
+foreach {report start} [list route_drc.rpt global_route.odb eco_drc.rpt route.odb] {
+    set report $results/reports/$report
+    if {[file exists $report] && [file mtime $report] >= [file mtime $results/$start]} {
         set file [open $report]
         set violations [regexp -all -line {^\s*violation type} [read $file]]
         close $file

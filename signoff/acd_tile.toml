@@ -77,3 +77,36 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 6
+
+# The consumer tile reads the tag's chain, hop, last, keep, segment and source
+# fields; the destination field only steers the beat through the crossbar.
+[[allow]]
+what = "unread_input"
+names = ["xbar_rx_tag[22]", "xbar_rx_tag[23]", "xbar_rx_tag[24]", "xbar_rx_tag[25]", "xbar_rx_tag[26]", "xbar_rx_tag[27]", "xbar_rx_tag[28]", "xbar_rx_tag[29]"]
+reason = "the destination field of a received beat names this tile and has no further use"
+
+# ring and core: a four-phase handshake, both sides reset low
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_ring_node.acknowledge_q"]
+reason = "request and acknowledge of the ring node's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+reason = "the core's reset state, synchronized into the ring domain so that ring accesses answer with status 1 during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address_q", "u_ring_node.data_q", "u_ring_node.write_q"]
+reason = "the access is held by the ring side while its request is up, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_data_q", "u_ring_node.hold_known_q"]
+reason = "the read data is held by the core while its acknowledge is up, and the ring side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "the tile index is a strap that the top ties off and that never changes"

@@ -72,6 +72,12 @@ step "signoff acd_top early" \
 # own checks
 step "floorplan and scan targets" make check-floorplan
 step "equivalence of the last netlists" make equiv THREADS="$threads"
+step "scan shift through every chain" make scan-sim
+step "no unknown control output after reset" make xprop
+step "Vt mix, no SLVT" make vt-mix
+step "tile utilization" listed_step tile-utilization make utilization
+step "clock skew and insertion" listed_step clock-skew make clock-report
+step "flat timing across the levels" listed_step flat-timing make flat-timing
 
 echo
 for name in "${failures[@]}"; do
