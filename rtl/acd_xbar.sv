@@ -66,13 +66,18 @@ module acd_xbar
     end
   end
 
-  // The checks start after the first reset. In gate-level runs from a random power-up state the
-  // reset pipeline holds random values for its first cycles, and this flag, which feeds nothing
-  // but the checks, starts at zero.
+  // The checks start once reset has been held for eight cycles. In gate-level runs from a random
+  // power-up state the reset pipeline shows random values for its first cycles, so a single reset
+  // cycle proves nothing. These registers feed nothing but the checks.
+  logic [2:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset !== 1'b1) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
