@@ -18,7 +18,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`r01_first_synthesis`
+   * - `r01_first_synthesis <r01_first_synthesis.rst>`__
      - 37829ff
      - both
      - synthesis
@@ -28,7 +28,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - n/a
      - n/a
      - tile 14,458 with macros, top 11,538 placed
-   * - :doc:`r02_first_placement`
+   * - `r02_first_placement <r02_first_placement.rst>`__
      - da1409e
      - acd_tile
      - detailed placement
@@ -38,7 +38,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - 54 (trial route)
      - not routed
      - 4,696
-   * - :doc:`r02_first_placement`
+   * - `r02_first_placement <r02_first_placement.rst>`__
      - da1409e
      - acd_top
      - detailed placement
@@ -48,7 +48,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0 (trial route)
      - not routed
      - 11,538
-   * - :doc:`r03_early_signoff`
+   * - `r03_early_signoff <r03_early_signoff.rst>`__
      - 90e2b90
      - both
      - early sign-off on the placed DEFs
@@ -58,7 +58,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - n/a
      - n/a
      - n/a
-   * - :doc:`r04_tile_routed`
+   * - `r04_tile_routed <r04_tile_routed.rst>`__
      - b1ef413
      - acd_tile
      - GDS, whole sign-off
@@ -68,7 +68,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0
      - 0
      - 5,815
-   * - :doc:`r05_top_first_route`
+   * - `r05_top_first_route <r05_top_first_route.rst>`__
      - b1ef413
      - acd_top
      - GDS with router violations
@@ -78,7 +78,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - a few edges (0.15 adjustment)
      - 52,223
      - 12,261
-   * - :doc:`r06_floorplan_studies`
+   * - `r06_floorplan_studies <r06_floorplan_studies.rst>`__
      - 6746729
      - both
      - global route studies
@@ -88,3 +88,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - see record
      - n/a
      - n/a
+   * - `r07_tile_signoff <r07_tile_signoff.rst>`__
+     - 149d129
+     - acd_tile
+     - GDS, whole sign-off
+     - -10.1 (sign-off +2.5)
+     - -10.1
+     - +0.9 (sign-off +0.2)
+     - 0
+     - 0
+     - 5,835
+   * - `r07_tile_signoff <r07_tile_signoff.rst>`__
+     - 149d129
+     - acd_top
+     - GDS with router violations
+     - -1,872
+     - -3,876,066
+     - -67.8
+     - a few edges
+     - 778,799
+     - 17,209
