@@ -6,14 +6,14 @@ POPPY_DIR ?= build/bench_poppy
 POPPY_SEED ?= 1
 POPPY_THREADS ?= 4
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
 $(POPPY_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_SRAM)
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_SRAM) "-v $(BENCH_CELLS)" $(BENCH_TB) > $@
 
 # A run passes when Poppy exits 0 and the testbench's last line is BENCH PASS.
-sim-poppy: $(POPPY_DIR)/files.f
+sim-four-state: $(POPPY_DIR)/files.f
 	@mkdir -p $(POPPY_DIR)/logs
 	@failed=0; \
 	while read -r args; do \
