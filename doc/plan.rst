@@ -16,8 +16,9 @@ specification, and the targets come from the Boxer-ACD block implementation
 specification. This plan explains how the design meets them, and derives the
 sizes and margins that the floorplan, the constraints and the RTL depend on.
 Figures marked as estimates rest on cell counts, wire lengths or the
-typical-only SRAM model. Nothing here has been synthesized, placed or
-simulated yet.
+typical-only SRAM model. The derivations below were written before the first
+synthesis; where layout has since changed a figure, the Floorplan section says
+so and names the run.
 
 Data flow
 ---------
@@ -496,6 +497,14 @@ A tile core chain holds about 980 flops, and a top core chain about 4,400
 
 Floorplan
 ---------
+
+The outlines below are the plan's. Layout changed two of them. The tile is
+207.36 x 138.24 um, because at 185 x 121 um the two cell strips beside the
+SRAM row overflowed on M2 and M4 after the clock tree (38,009 edges, run r04),
+and the spine is 60.48 um, because the tiles' spine-edge pins overflowed at
+about 50 um (run r02). The die is therefore 884.7 x 341.3 um, 2.59 : 1, and
+the tile's utilization is about 37% against the 62% target, which stays open
+(run r06 shows why no floorplan with this SRAM row reaches it).
 
 Tile outline
 ~~~~~~~~~~~~
