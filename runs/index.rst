@@ -108,3 +108,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - a few edges
      - 778,799
      - 17,209
+   * - `r08_placement_current <r08_placement_current.rst>`__
+     - 7bd2ba8
+     - acd_tile
+     - placement report
+     - +44.7
+     - 0
+     - +0.6
+     - n/a
+     - n/a
+     - n/a
+   * - `r08_placement_current <r08_placement_current.rst>`__
+     - 7bd2ba8
+     - acd_top
+     - placement report
+     - -332.8
+     - -395,132
+     - +9.2
+     - 20 (trial route)
+     - n/a
+     - 12,721
