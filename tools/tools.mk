@@ -14,3 +14,7 @@ LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 # equivalence: a job file, run in its own folder
 EQUIVALENCE = $(EQCHECK) --config
+
+# the layout tool's own settings for a level, sourced by flow/setup.tcl where a file exists
+LAYOUT_HOOKS := tools/hooks
+export LAYOUT_HOOKS
