@@ -114,9 +114,9 @@ STAGE_EXTRA_cts = flow/scan.tcl
 # a level's own script where it has one, else the shared one
 stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)
 FLOW_COMMON := flow/setup.tcl
-LEVEL_INPUTS_acd_tile := flow/config/acd_tile.tcl constraints/acd_tile.func.sdc constraints/acd_tile.shift.sdc $(LIB_STAMPS)
+LEVEL_INPUTS_acd_tile := $(wildcard $(LAYOUT_HOOKS)/acd_tile.tcl) flow/config/acd_tile.tcl constraints/acd_tile.func.sdc constraints/acd_tile.shift.sdc $(LIB_STAMPS)
 TILE_VIEWS := $(BUILD)/acd_tile/views/acd_tile.lef $(foreach corner,SS TT FF,$(BUILD)/acd_tile/views/acd_tile_$(corner).lib)
-LEVEL_INPUTS_acd_top := flow/config/acd_top.tcl constraints/acd_top.func.sdc constraints/acd_top.shift.sdc $(LIB_STAMPS) $(TILE_VIEWS)
+LEVEL_INPUTS_acd_top := $(wildcard $(LAYOUT_HOOKS)/acd_top.tcl) flow/config/acd_top.tcl constraints/acd_top.func.sdc constraints/acd_top.shift.sdc $(LIB_STAMPS) $(TILE_VIEWS)
 
 # $(1) level, $(2) design, $(3) stage
 define layout_stage

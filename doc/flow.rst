@@ -74,7 +74,7 @@ Stages
    * - macros
      - ``tile_macros.tcl``, ``top_macros.tcl``
      - ``macros.odb``
-     - SRAM row or tile rows, placed by query; channel blockages; bypass regions
+     - SRAM row or tile rows, placed by query; channel blockages
    * - taps
      - ``taps.tcl``
      - ``taps.odb``
@@ -92,9 +92,9 @@ Stages
      - ``scan_swap.odb``
      - every ``DFFHQN`` becomes the ``SDFH`` of its drive, with SE on ``scan_en``
    * - global placement
-     - ``global_place.tcl``
+     - ``global_place.tcl``, ``top_global_place.tcl``
      - ``global_place.odb``
-     - timing-driven placement on estimated wires
+     - the top's bypass stages and repeaters on fixed sites, then timing-driven placement on estimated wires
    * - scan stitch
      - ``tile_scan_stitch.tcl``, ``top_scan_stitch.tcl``
      - ``scan_stitch.odb``
@@ -137,7 +137,9 @@ The library set-up copies the RVT and LVT Liberty files of the kit at SS, TT and
 the LEF files are the RVT and LVT ones. The SRAM has a typical view only, so the
 constraints derate it by 10% either way instead of 5%. Placement reads SS and FF: setup is
 judged at SS and hold at FF. The settings of each stage stand in ``flow/config/acd_tile.tcl``
-and ``flow/config/acd_top.tcl``.
+and ``flow/config/acd_top.tcl``. A few settings of the layout tool that OpenROAD does not
+have stand in ``tools/hooks``, one file a level, which ``flow/setup.tcl`` reads where it
+exists.
 
 Constraints
 -----------
@@ -295,17 +297,23 @@ none, so we took 60.48 um. These trials were made with the first, smaller tile.
 
 Each engine port sits straight over its tile's pin on the die edge. Descriptors,
 completions, the ring, clocks, reset and scan enter on the west edge beside the spine.
-The bypass bus enters on the west edge and leaves on the east edge, half of it north and
-half south of the spine. Its three stages are held to regions: the first fills the west
-column, the second stands in a 24 um wide box at the centre of the spine, and the third
-fills the east column, so that the bus crosses the die in three hops of about 390 um.
-The placer keeps every other cell out of a region, so a region is sized to its group.
-The crossbar captures each producer's beat beside its tile and drives each consumer from
-an output register beside its tile, as its RTL describes, and regions hold them there: the
-capture registers of tile k stand in the spine along its ``xbar_tx`` pins and the output
-registers along its ``xbar_rx`` pins. Left free, the placer pulled both to the centre of
-the spine, and the wire to the tile then took up to 500 ps more than the spine edge's
-budget.
+The bypass bus enters on the west edge and leaves on the east edge. Bit k has one
+height for both of its pins, over the south tile row for bits 0 to 287 and over the north
+row for bits 288 to 575, 0.48 um apart. Its first stage stands in the west column at that
+height, its second in the channel between tiles 1 and 2, and its third in the east column,
+so that the bit crosses the die along one M6 track over the tiles and never enters the
+spine. Each hop of about 430 um has a BUFx16f beside the stage that drives it and the
+netlist's inverter, resized to INVx13, in the channel halfway along. These cells are
+placed on fixed sites before global placement, and the two wires of each hop are kept from
+repair, which would otherwise legalize its repeaters into the spine rows (run r09).
+An earlier layout held the stages to regions, with the second stage at the centre of the
+spine, and the bus then took about 590 of the spine's horizontal tracks (run r06).
+
+The crossbar, the chain table, the allocator and the rest of the spine logic are placed
+freely. Regions that held the crossbar's capture registers beside the producer tiles and
+its output registers beside the consumer tiles put the mux and up to 650 um of wire into
+one cycle, and doubled the crossbar's wires at the cuts between tile columns (runs r06
+and r08).
 
 The top's grid has M1 and M2 rails and M5 straps where the spine, columns and channels
 have rows, M8 straps (1.6 um, a pair every 10.8 um) across the die and M9 straps (1.6 um,

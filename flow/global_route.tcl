@@ -12,8 +12,20 @@ foreach {layers adjustment} $routing_adjustment {
 global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# constraints again: port budgets count from the registers' mean arrival on these routes
+read_sdc [set sdc_$mode]
+
 # repair at both corners on the routes, which are updated where cells changed
 global_route -start_incremental
+hook global_route
+
+# Hard blocks' clock pins again: the routed clock wires are slower than the tree's estimate,
+# and not alike across the die.
+if {[llength $hard_blocks]} {
+    source flow/clocks.tcl
+    balance_block_clocks [lindex $corners 0] {estimate_parasitics -global_routing}
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
@@ -24,6 +36,7 @@ global_route -end_incremental -congestion_report_file $results/reports/congestio
 check_placement
 
 estimate_parasitics -global_routing
+read_sdc [set sdc_$mode]
 report_checks -path_delay max -corner [lindex $corners 0] -group_path_count 5 -format end
 report_checks -path_delay min -corner [lindex $corners end] -group_path_count 5 -format end
 puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"

@@ -46,3 +46,14 @@ if {[info exists parasitics]} {
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc [set sdc_$mode]
+
+# The layout tool's own settings for this level, where it has any. A hook file may also
+# define procedures hook_NAME, which the stages call at their named points.
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$design.tcl]} {
+    source $::env(LAYOUT_HOOKS)/$design.tcl
+}
+proc hook {name} {
+    if {[llength [info procs ::hook_$name]]} {
+        ::hook_$name
+    }
+}

@@ -47,15 +47,24 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 set_io_pin_constraint -pin_names $others -region left:$spine_y0-$spine_y1
 
-# The bypass bus spreads over the west and east edges beside the tiles, half north and half
-# south of the spine, so that its first and last stages spread along their columns.
-set die_top [expr {$die_height - 2}]
+# The bypass bus: bit k enters on the west edge and leaves on the east edge at one height,
+# over the south tile row for the lower half of the bits and the north row for the upper
+# half, so that each bit's stages and repeaters line up along one M6 track.
+set west_in [lsort -dictionary $west_in]
+set east_out [lsort -dictionary $east_out]
 set half [expr {[llength $west_in] / 2}]
-set_io_pin_constraint -pin_names [lrange [lsort -dictionary $west_in] 0 [expr {$half - 1}]] -region left:2-$spine_y0
-set_io_pin_constraint -pin_names [lrange [lsort -dictionary $west_in] $half end] -region left:$spine_y1-$die_top
-set half [expr {[llength $east_out] / 2}]
-set_io_pin_constraint -pin_names [lrange [lsort -dictionary $east_out] 0 [expr {$half - 1}]] -region right:2-$spine_y0
-set_io_pin_constraint -pin_names [lrange [lsort -dictionary $east_out] $half end] -region right:$spine_y1-$die_top
+set die_width [expr {[[$block getDieArea] xMax] / $dbu}]
+set bit 0
+foreach input $west_in output $east_out {
+    set row_y0 [expr {$bit < $half ? $edge_margin : $spine_y1}]
+    set slot [expr {$bit % $half}]
+    set y [expr {$row_y0 + ($slot + 0.5) * $tile_height / $half}]
+    set y [expr {$bypass_pin_offset + round(($y - $bypass_pin_offset) / $bypass_pin_pitch) * $bypass_pin_pitch}]
+    place_pin -pin_name $input -layer $bypass_pin_layer -location [list 0 $y] -pin_size $bypass_pin_size -force_to_die_boundary
+    place_pin -pin_name $output -layer $bypass_pin_layer -location [list $die_width $y] -pin_size $bypass_pin_size -force_to_die_boundary
+    incr bit
+}
+puts "bypass pins placed: [llength $west_in] in, [llength $east_out] out"
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 \
     -min_distance 2 -min_distance_in_tracks

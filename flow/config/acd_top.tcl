@@ -14,16 +14,12 @@ set spine_height 60.48
 set edge_margin 2.16
 set core_margin 0.54
 set routing_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # macros: tiles keep this margin free of rows
 set macro_pattern acd_tile
 set macro_halo_x 1.08
 set macro_halo_y 1.08
-
-# bypass regions: cell density inside them and the width of the middle stage at the centre
-set region_density 0.5
-set centre_width 24.0
 
 # pins: engine ports over their tiles, the bypass in the west and out the east, the rest
 # on the west edge beside the spine
@@ -32,6 +28,10 @@ set pin_layers_vertical {M5 M7}
 set engine_pin_layer M5
 set west_edge_inputs {byp_in*}
 set east_edge_outputs {byp_out*}
+set bypass_pin_layer M4
+set bypass_pin_pitch 0.048
+set bypass_pin_offset 0.012
+set bypass_pin_size {0.3 0.024}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -49,6 +49,12 @@ set m9_pitch 25.0
 
 # placement
 set place_density 0.55
+
+# bypass hops: stages this far inside the side columns, a strong driver after the first two
+# stages and an inverter of the netlist resized as the repeater in each channel
+set bypass_column_inset 4.0
+set bypass_driver BUFx16f_ASAP7_75t_R
+set bypass_repeater INVx13_ASAP7_75t_R
 
 # picture of the spine's centre
 set detail_area {298 100 498 206}
