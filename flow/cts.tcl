@@ -128,11 +128,19 @@ foreach {iterm net} $hung_pins {
                 set best_cost $cost
                 set best [[$inst findITerm Y] getNet]
                 set best_arrival $arrival
+                set best_tap $inst
             }
         }
         $iterm connect $best
         set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $pin] \
             -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] -buffer_name macro_clock -net_name macro_clock]
+        # A second buffer beside the tap drives the wire to the macro. Hung on the tap's own
+        # net, that wire slowed every register below a trunk tap by about 60 ps.
+        if {[info exists macro_clock_tap_buffer] && $best ne $net} {
+            lassign [$best_tap getLocation] tap_x tap_y
+            insert_buffer -buffer_cell $macro_clock_tap_buffer -load_pins [list [get_name $buffer]/A] \
+                -location [list [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]] -buffer_name macro_clock_tap -net_name macro_clock_tap
+        }
         estimate_parasitics -placement
         set arrival [late_arrival $pin $setup_corner $clock]
         puts [format "%s: tap at %.1f ps, pin at %.1f ps, aim %.1f ps" $pin $best_arrival $arrival $target]
@@ -140,9 +148,14 @@ foreach {iterm net} $hung_pins {
         set buffer_delay [expr {$arrival - $best_arrival}]
         set buffer [$block findInst [get_name $buffer]]
         set branch [[$buffer findITerm Y] getNet]
+        set feed [[$buffer findITerm A] getNet]
         $iterm disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $branch
+        if {$feed ne $best} {
+            odb::dbInst_destroy [[driver $feed] getInst]
+            odb::dbNet_destroy $feed
+        }
     }
 }
 if {[llength $hung_pins]} {

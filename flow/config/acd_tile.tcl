@@ -68,6 +68,8 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer_delay 25
 set macro_clock_tolerance 10
 set macro_clock_ps_per_um 0.3
+# and through a second buffer beside the tap, which keeps the wire to the macro off the tree
+set macro_clock_tap_buffer BUFx12f_ASAP7_75t_L
 set block_clock_buffer BUFx4_ASAP7_75t_L
 set block_clock_buffers 0
 set block_clock_tolerance 5
