@@ -41,6 +41,16 @@ if {$repair_hold} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
     set_dont_use $hold_cells
+    # slew after the hold buffers, as at the earlier stages
+    if {[info exists hold_slew_rounds]} {
+        for {set round 0} {$round < $hold_slew_rounds} {incr round} {
+            repair_design
+            if {[worst_slack -min] >= 0} break
+            unset_dont_use $hold_cells
+            repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+            set_dont_use $hold_cells
+        }
+    }
 }
 foreach inst $locked {
     $inst setPlacementStatus LOCKED

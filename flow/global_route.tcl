@@ -19,6 +19,18 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+
+# Hold buffers are the weakest cells and can be left driving a long wire. Slew is repaired
+# again after them, and hold once more only where that broke it.
+if {[info exists hold_slew_rounds]} {
+    for {set round 0} {$round < $hold_slew_rounds} {incr round} {
+        repair_design
+        if {[worst_slack -min] >= 0} break
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        set_dont_use $hold_cells
+    }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
 check_placement

@@ -79,6 +79,9 @@ set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Rounds of slew repair after hold repair, each followed by hold repair only where hold
+# broke. A hold cell beside its driver was left driving up to 80 um to an SRAM input.
+set hold_slew_rounds 2
 
 # global routing: share of each layer's tracks held back for the router's own use
 set routing_adjustment {M2-M5 0.25}
