@@ -68,6 +68,8 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer_delay 25
 set macro_clock_tolerance 10
 set macro_clock_ps_per_um 0.3
+# and through a second buffer beside the tap, which keeps the wire to the macro off the tree
+set macro_clock_tap_buffer BUFx12f_ASAP7_75t_L
 set block_clock_buffer BUFx4_ASAP7_75t_L
 set block_clock_buffers 0
 set block_clock_tolerance 5
@@ -77,6 +79,9 @@ set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Rounds of slew repair after hold repair, each followed by hold repair only where hold
+# broke. A hold cell beside its driver was left driving up to 80 um to an SRAM input.
+set hold_slew_rounds 2
 
 # global routing: share of each layer's tracks held back for the router's own use
 set routing_adjustment {M2-M5 0.25}
