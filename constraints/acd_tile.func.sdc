@@ -46,12 +46,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# engine edge: the top's 350 ps, and 20 ps for its port buffer and the wire to the tile
+# Engine edge: the top's 350 ps, and 20 ps for its port buffer and the wire to the tile.
+# The top joins these pins to its ports by plain wires, and its tree places a tile's
+# registers only to within some 30 ps of its own mean at FF (45 ps late at one routed
+# top), so the tile keeps that much hold in hand: 50 ps on inputs, 30 ps on outputs.
 set engine_inputs [get_ports {eng_s_tvalid eng_s_tdata* eng_s_tkeep* eng_s_tlast eng_s_tid* eng_m_tready}]
 set_input_delay {*}$core -max 370 $engine_inputs
-set_input_delay {*}$core -min 0 $engine_inputs
+set_input_delay {*}$core -min -50 $engine_inputs
 set_output_delay {*}$core -max 370 $engine_outputs
-set_output_delay {*}$core -min 0 $engine_outputs
+set_output_delay {*}$core -min -30 $engine_outputs
 
 # spine edge: registered on the driving side, and the top's wires take 520 ps of the cycle
 set spine_inputs [get_ports [concat {xbar_rx_* ctl_producer_* ctl_grant_* ctl_read* rst_n} $core_scan_in]]

@@ -417,7 +417,12 @@ short path on our side.
 At the engine edge the tile takes the top's 350 ps plus 20 ps for the top's
 port buffer and the 3 um join. That leaves 870 - 370 - 26 = 474 ps for the
 path between pin and register inside the tile, which is why the register
-slices stand beside the pins. At the spine edge the top's wires of up to about
+slices stand beside the pins. The top joins these pins to its ports by plain
+wires, where hold repair has no room, and its tree places each tile's registers
+only to within about 30 ps of its own mean arrival at FF, and about 45 ps late
+at one routed top (run r09). The tile therefore takes a minimum delay of -50 ps
+on its engine inputs and -30 ps on its engine outputs, so that its own hold
+repair keeps that much in hand. At the spine edge the top's wires of up to about
 330 um (see Spine) get 520 ps of each cycle and the tile keeps the other
 350 ps.
 

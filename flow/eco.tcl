@@ -19,7 +19,12 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 # stages, and the database passes through unchanged.
 set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$eco_reach}]
 set repair_hold [expr {$hold_slack < 0 && $hold_slack >= -$eco_reach}]
-if {!$repair_setup && !$repair_hold} {
+set slew_violations [sta::max_slew_violation_count]
+set repair_slew [expr {$slew_violations > 0}]
+puts "routed: $slew_violations slew violations"
+# The router's last violations are routed again in the same round.
+set reroute [expr {[file size $results/reports/route_drc.rpt] > 0}]
+if {!$repair_setup && !$repair_hold && !$repair_slew && !$reroute} {
     puts [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "eco: nothing to repair" : "eco: beyond the reach of $eco_reach ps"}]
     write_db $::env(OUTPUT)
     exit
@@ -34,6 +39,9 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+if {$repair_slew} {
+    repair_design -slew_margin $slew_margin
+}
 if {$repair_setup} {
     repair_timing -setup -skip_cell_moves
 }
@@ -44,7 +52,7 @@ if {$repair_hold} {
     # slew after the hold buffers, as at the earlier stages
     if {[info exists hold_slew_rounds]} {
         for {set round 0} {$round < $hold_slew_rounds} {incr round} {
-            repair_design
+            repair_design -slew_margin $slew_margin
             if {[worst_slack -min] >= 0} break
             unset_dont_use $hold_cells
             repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves

@@ -83,6 +83,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # broke. A hold cell beside its driver was left driving up to 80 um to an SRAM input.
 set hold_slew_rounds 2
 
+# Repair of slew on routes keeps this share of each limit (%) in hand: sign-off's
+# extraction read up to 8% more slew on a long net than the flow's.
+set slew_margin 10
+
 # global routing: share of each layer's tracks held back for the router's own use
 set routing_adjustment {M2-M5 0.25}
 

@@ -86,6 +86,10 @@ set hold_margin 5
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Repair of slew on routes keeps this share of each limit (%) in hand: sign-off's
+# extraction read up to 8% more slew on a long net than the flow's.
+set slew_margin 10
+
 # global routing: share of each layer's tracks held back for the router's own use. M6 and
 # M7 have few pins and vias to reach, and over the tiles they carry the spine's buses.
 set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
@@ -93,7 +97,6 @@ set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
 # detailed routing, ECO (ps) and fill
 set route_iterations 64
 set eco_reach 200
-# The spine's centre does not route clean yet: the router stops after this long and the
-# stages after it go on from its best result (s).
-set route_time_limit 1500
+# The router stops after this long and the stages after it go on from its best result (s).
+set route_time_limit 2700
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
