@@ -279,10 +279,12 @@ $(eval $(call handoff_rules,acd_top))
 
 handoff: $(HANDOFF)/acd_tile/ready $(HANDOFF)/acd_top/ready
 
-# Every level to GDS, then one whole sign-off a level, the tile first.
+# Every level to GDS, then one whole sign-off a level, the tile first. The top's run needs
+# about 36 GB at four cores, which is why the core count is held down.
+SIGNOFF_CORES ?= 4
 signoff: route handoff
-	-signoff run signoff/acd_tile.toml --out $(BUILD)/signoff/acd_tile
-	-signoff run signoff/acd_top.toml --out $(BUILD)/signoff/acd_top
+	-signoff run signoff/acd_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/acd_tile
+	-signoff run signoff/acd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/acd_top
 	$(MAKE) -k checks
 
 # --- sign-off's early checks on the placed layouts, and what CI runs

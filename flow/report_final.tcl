@@ -67,7 +67,11 @@ foreach inst [$block getInsts] {
 # is written before its stage's database, so it is compared with the database it started
 # from. With no such report the count stays unknown, which fails the flow check.
 set violations unknown
-foreach {report start} [list route_drc.rpt global_route.odb eco_drc.rpt route.odb] {
+set reports [list route_drc.rpt global_route.odb]
+foreach report [lsort -dictionary [glob -nocomplain -tails -directory $results/reports eco_drc_*.rpt]] {
+    lappend reports $report route.odb
+}
+foreach {report start} $reports {
     set report $results/reports/$report
     if {[file exists $report] && [file mtime $report] >= [file mtime $results/$start]} {
         set file [open $report]
