@@ -49,16 +49,19 @@ set_io_pin_constraint -pin_names $others -region left:$spine_y0-$spine_y1
 
 # The bypass bus: bit k enters on the west edge and leaves on the east edge at one height,
 # over the south tile row for the lower half of the bits and the north row for the upper
-# half, so that each bit's stages and repeaters line up along one M6 track.
+# half, so that each bit's stages and repeaters line up along one M6 track. The bits keep
+# clear of the tile rows' spine edges, where the spine's own wires spill onto M6 and
+# pushed the nearest hops round detours.
 set west_in [lsort -dictionary $west_in]
 set east_out [lsort -dictionary $east_out]
 set half [expr {[llength $west_in] / 2}]
 set die_width [expr {[[$block getDieArea] xMax] / $dbu}]
 set bit 0
 foreach input $west_in output $east_out {
-    set row_y0 [expr {$bit < $half ? $edge_margin : $spine_y1}]
+    set span [expr {$tile_height - $bypass_spine_clearance}]
+    set row_y0 [expr {$bit < $half ? $edge_margin : $spine_y1 + $bypass_spine_clearance}]
     set slot [expr {$bit % $half}]
-    set y [expr {$row_y0 + ($slot + 0.5) * $tile_height / $half}]
+    set y [expr {$row_y0 + ($slot + 0.5) * $span / $half}]
     set y [expr {$bypass_pin_offset + round(($y - $bypass_pin_offset) / $bypass_pin_pitch) * $bypass_pin_pitch}]
     place_pin -pin_name $input -layer $bypass_pin_layer -location [list 0 $y] -pin_size $bypass_pin_size -force_to_die_boundary
     place_pin -pin_name $output -layer $bypass_pin_layer -location [list $die_width $y] -pin_size $bypass_pin_size -force_to_die_boundary

@@ -32,6 +32,8 @@ set bypass_pin_layer M4
 set bypass_pin_pitch 0.048
 set bypass_pin_offset 0.012
 set bypass_pin_size {0.3 0.024}
+# tile-row height next to the spine that the bypass leaves to the spine's wires
+set bypass_spine_clearance 46
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
