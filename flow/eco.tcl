@@ -14,7 +14,10 @@ foreach report [glob -nocomplain $results/reports/eco_drc*.rpt] {
 }
 
 if {![info exists eco_rounds]} {
-    set eco_rounds 1
+    set eco_rounds 2
+}
+if {![info exists hold_slew_rounds]} {
+    set hold_slew_rounds 1
 }
 set block [ord::get_db_block]
 set drc_report $results/reports/route_drc.rpt
@@ -44,8 +47,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     global_route -start_incremental
+    # The scan enable's leaf nets are kept from repair once built. A clock gate that the
+    # tree stage moved away from its leaf can leave one of them too slow: those are freed
+    # for this repair.
     if {$repair_slew} {
+        set freed {}
+        foreach net [$block getNets] {
+            if {[string match scan_en_tree_* [$net getName]] && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend freed $net
+            }
+        }
         repair_design -slew_margin $slew_margin
+        foreach net $freed {
+            $net setDoNotTouch 1
+        }
     }
     if {$repair_setup} {
         repair_timing -setup -skip_cell_moves
@@ -55,14 +71,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
         set_dont_use $hold_cells
         # slew after the hold buffers, as at the earlier stages
-        if {[info exists hold_slew_rounds]} {
-            for {set slew_round 0} {$slew_round < $hold_slew_rounds} {incr slew_round} {
-                repair_design -slew_margin $slew_margin
-                if {[worst_slack -min] >= 0} break
-                unset_dont_use $hold_cells
-                repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
-                set_dont_use $hold_cells
-            }
+        for {set slew_round 0} {$slew_round < $hold_slew_rounds} {incr slew_round} {
+            repair_design -slew_margin $slew_margin
+            if {[worst_slack -min] >= 0} break
+            unset_dont_use $hold_cells
+            repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+            set_dont_use $hold_cells
         }
     }
     foreach inst $locked {

@@ -128,3 +128,33 @@ row says sign-off. Overflow counts congested global-route edges.
      - 20 (trial route)
      - n/a
      - 12,721
+   * - `r09_top_routed <r09_top_routed.rst>`__
+     - ac6f23a
+     - acd_top
+     - GDS, one router violation
+     - -164.8
+     - -1,540.6
+     - -14.1
+     - 25 edges
+     - 1
+     - 12,609
+   * - `r10_both_routed <r10_both_routed.rst>`__
+     - ce100ae
+     - acd_tile
+     - GDS, whole sign-off
+     - +2.2 (sign-off +20.4)
+     - 0
+     - +6.7 (sign-off +9.2)
+     - 0
+     - 0
+     - 5,915
+   * - `r10_both_routed <r10_both_routed.rst>`__
+     - c369e6d
+     - acd_top
+     - GDS
+     - -58.1
+     - -2,333.4
+     - +7.9
+     - 25 edges
+     - 0
+     - 13,254
