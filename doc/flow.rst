@@ -114,7 +114,7 @@ Stages
    * - global route
      - ``global_route.tcl``
      - ``global_route.odb``
-     - global routes, repair on them
+     - global routes; the constraints read again on them; at the top the tree evened out and each tile's clock pin set again; repair with 10% of each slew limit in hand
    * - route
      - ``route.tcl``
      - ``route.odb``, ``route.spef``
@@ -122,7 +122,7 @@ Stages
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
-     - one round of repair on the extracted parasitics, routed incrementally, when any path fails
+     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final/``
@@ -413,6 +413,21 @@ latest clock latency of the tile's model. The tile's registers sit at their mean
 about 20 ps earlier, so the flow holds each tile pin back with buffers until that mean
 meets the top's own registers. The tile's views give the mean beside each model
 (``acd_tile_SS.clock``).
+
+The top's tree is built on estimated wires, and on its global routes it came out up to
+77 ps later at the top's registers than at the tiles' pins, and spread over about 180 ps.
+The global-route stage therefore evens the tree out on the routes (a setting of the layout
+tool's own, in ``tools/hooks/acd_top.tcl``), reads the constraints again so that the port
+budgets count from the mean on those routes, and sets each tile's clock pin again by
+adding or removing its hold-back buffers (``flow/clocks.tcl``). After routing the tiles'
+registers stood within about 20 ps of each other and 31 ps after the top's mean at SS
+(run r11). Because the top joins the tiles' engine pins to its ports by plain wires, the
+tile keeps 50 ps of hold in hand on its engine inputs and 30 ps on its outputs.
+
+The SRAM clock buffers of the tile are driven from a second buffer beside their tap, so
+that the wire to the macro does not load the tree net. Before that, seven of the eight
+SRAMs hung on two trunk nets, and the four port registers below them came 60 ps after the
+mean, past the 43.5 ps that sign-off allows.
 
 Repair after the tree, on the global routes and in the ECO works at SS and FF together.
 Hold repair may use the ``HB`` delay cells, which the rest of the flow leaves alone. Every

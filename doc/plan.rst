@@ -661,7 +661,7 @@ the first and last bypass stages next to their pins.
             |W |  R0       |ch|  R0       |ch|  R0       |ch|  R0       |E |
         173 +--+-----------+--+-----------+--+-----------+--+-----------+--+
             |  ring node,         alloc and credits, crossbar,             |
-            |  chain table        reset registers, bypass stage 2          |
+            |  chain table        reset registers                          |
         123 +--+-----------+--+-----------+--+-----------+--+-----------+--+
             |W |  u_tile4  |ch|  u_tile5  |ch|  u_tile6  |ch|  u_tile7  |E |
             |  |  MX       |  |  MX       |  |  MX       |  |  MX       |  |
@@ -779,11 +779,16 @@ crossbar register is about 330 um (tile 0 or 3, plus half the spine). By our
 estimate a buffered M6 route covers that within the top's 520 ps at SS. The
 spare two cycles are not used (see Read slots).
 
-The bypass bus has three stages, one in the west column, one at the spine
-centre and one in the east column. With the column centres at x = 6 and
-788 um and the die centre at 397 um, the stages are 391 um apart, and the bus
-runs between them over the tiles on M6. Stages one and three are next
-to their pins, so the 470 ps budgets are spent outside the block.
+The bypass bus has three stages: one in the west column, one in the channel
+between tiles 1 and 2 at the die's centre, and one in the east column. Each
+bit keeps one height from its west pin to its east pin and runs over a tile
+row on M6, so the bus never enters the spine. The bits stay 46 um clear of the
+tile rows' spine edges, where the spine's own wires spill onto M6 and pushed
+the nearest hops round detours (runs r10 and r11). The stages are about 430 um
+apart, and each hop has an inverter in the channel halfway along as its
+repeater. Stages one and three are next to their pins, so the 470 ps budgets
+are spent outside the block. The first layout put stage two at the spine's
+centre, where the bus took 576 of the cut's tracks (run r06).
 
 Power
 -----
