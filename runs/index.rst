@@ -158,3 +158,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - 25 edges
      - 0
      - 13,254
+   * - `r11_top_signoff <r11_top_signoff.rst>`__
+     - 6c3aa7a
+     - acd_top
+     - GDS, partial sign-off
+     - -3.1
+     - -10.8
+     - +8.6
+     - 0
+     - 0
+     - 12,816
+   * - `r11_top_signoff <r11_top_signoff.rst>`__
+     - ce100ae
+     - acd_tile
+     - whole sign-off, SIGNOFF PASS
+     - +2.2 (sign-off +20.4)
+     - 0
+     - +6.7 (sign-off +9.2)
+     - 0
+     - 0
+     - 5,915

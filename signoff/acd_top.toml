@@ -28,10 +28,10 @@ lib = { slow = "build/acd_tile/views/acd_tile_SS.lib", typical = "build/acd_tile
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement, through the tiles' scan inputs, which the RTL ties low"
+reason = "scan chains are stitched by location after the first global placement, through the tiles' scan inputs, which the RTL ties low and which only the scan shift reads"
 
 # Ports that the specification gives no functional budget: the reset and the
 # core scan ports take the descriptors' 435 ps, the ring scan chain half a ring
