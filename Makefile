@@ -110,6 +110,7 @@ STAGE_INPUT_final = eco.odb
 STAGE_EXTRA_scan_stitch = flow/scan.tcl
 STAGE_EXTRA_place = flow/scan.tcl
 STAGE_EXTRA_cts = flow/scan.tcl
+STAGE_EXTRA_eco = flow/scan_enable.tcl
 
 # a level's own script where it has one, else the shared one
 stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)
@@ -199,7 +200,7 @@ $(BUILD)/$(2)/reports/final_$(3)_metrics.txt: $(BUILD)/$(2)/stamps/final_report_
 	  || { tail -30 $(BUILD)/$(2)/logs/report_final_$(3).log; exit 1; }
 	@echo "$(2) routed, $(3) mode:"; cat $$@
 
-$(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
+$(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
 	$$(content_stamp)
 
 $(1)-final-report: $(BUILD)/$(2)/reports/final_$(3)_metrics.txt

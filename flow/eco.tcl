@@ -8,6 +8,7 @@ proc read_parasitics {} {
     }
 }
 source flow/setup.tcl
+source flow/scan_enable.tcl
 file mkdir $results/reports
 foreach report [glob -nocomplain $results/reports/eco_drc*.rpt] {
     file delete $report
@@ -25,7 +26,7 @@ set written 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_slack [worst_slack -max]
     set hold_slack [worst_slack -min]
-    set slew_violations [sta::max_slew_violation_count]
+    set slew_violations [with_scan_enable_free {sta::max_slew_violation_count}]
     puts [format "round %d: setup %.1f ps, hold %.1f ps, %d slew violations" $round $setup_slack $hold_slack $slew_violations]
 
     # An ECO mends the last few paths. A miss beyond the set reach goes back to the earlier
@@ -58,7 +59,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 lappend freed $net
             }
         }
-        repair_design -slew_margin $slew_margin
+        with_scan_enable_free {repair_design -slew_margin $slew_margin}
         foreach net $freed {
             $net setDoNotTouch 1
         }
@@ -72,7 +73,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set_dont_use $hold_cells
         # slew after the hold buffers, as at the earlier stages
         for {set slew_round 0} {$slew_round < $hold_slew_rounds} {incr slew_round} {
-            repair_design -slew_margin $slew_margin
+            with_scan_enable_free {repair_design -slew_margin $slew_margin}
             if {[worst_slack -min] >= 0} break
             unset_dont_use $hold_cells
             repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves

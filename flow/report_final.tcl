@@ -7,6 +7,7 @@ proc read_parasitics {} {
     }
 }
 source flow/setup.tcl
+source flow/scan_enable.tcl
 file mkdir $results/reports
 
 set setup_corner [lindex $corners 0]
@@ -18,7 +19,10 @@ report_checks -path_delay max -corner $setup_corner -group_path_count 10 -fields
 report_checks -path_delay max -corner $setup_corner -group_path_count 500 -format end > ${prefix}_setup_ends.rpt
 report_checks -path_delay min -corner $hold_corner -group_path_count 10 -digits 1 > ${prefix}_hold.rpt
 report_checks -path_delay min -corner $hold_corner -group_path_count 500 -format end > ${prefix}_hold_ends.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+with_scan_enable_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+    set slew_violations [sta::max_slew_violation_count]
+}
 report_clock_skew -corner $setup_corner > ${prefix}_clock_skew.rpt
 report_clock_skew -hold -corner $hold_corner >> ${prefix}_clock_skew.rpt
 write_sdc $results/final/$design.$mode.sdc
@@ -129,6 +133,7 @@ foreach {name value} [list \
     hold_wns_ps [format %.1f [worst_slack -min]] \
     hold_tns_ps [format %.1f [total_negative_slack -min]] \
     hold_violations [sta::endpoint_violation_count min] \
+    slew_violations $slew_violations \
     unconstrained_endpoints [unconstrained ${prefix}_check_setup.rpt] \
     illegal_macros $illegal \
     unconnected_supply_pins $unconnected \
