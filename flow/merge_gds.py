@@ -63,7 +63,9 @@ for index in layout.each_top_cell():
     if index != top.cell_index():
         layout.delete_cell_rec(index)
 
+# No timestamps, so that the same layout always gives the same file
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(out_file, save)
 print("wrote %s: %d cells" % (out_file, layout.cells()))
