@@ -130,7 +130,7 @@ Stages
    * - GDS
      - ``merge_gds.py``
      - ``final/LEVEL.gds``
-     - the DEF streamed with the kit's cell layouts and the tile's GDS
+     - the DEF streamed with the kit's cell layouts and the tile's GDS, without timestamps, so that an unchanged layout gives the same file
 
 The library set-up copies the RVT and LVT Liberty files of the kit at SS, TT and FF into
 ``build/lib``, with the SRAM's view beside them. No SLVT file is ever copied or read, and
@@ -379,6 +379,13 @@ These buffers are grouped by eight under ``BUFx12f`` trunk buffers, up to one ro
 port. Repairs leave the leaf nets as built, since they would otherwise rebuild them as
 long chains, and only add repeaters to the trunk. The tile's tree has 947 leaf buffers and
 the top's 1,024, and neither level breaks a slew or load limit in the shift mode.
+
+In the functional mode ``scan_en`` is held at 0, and the timer gives a constant net no
+slew, while sign-off still times the tree. The ECO therefore counts and repairs slew with
+the case analysis lifted, and the final electrical report is written the same way.
+Before that, the top's ECO freed two leaf nets for repair and sized their buffers down to
+``BUFx2``, which left eight pins up to 361 ps against the 320 ps limit in sign-off
+(run r11). The stages before the ECO still repair with ``scan_en`` held.
 
 Clock tree
 ----------

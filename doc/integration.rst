@@ -85,7 +85,9 @@ the data it shifts; ``scan_chains.txt`` gives the order.
 State of the views
 ------------------
 
-The views are not signed off. The tile's views come from a layout that meets
-timing within the flow's reach, the top's from a layout that still has router
-violations and negative slack. ``signoff/pending`` lists every open item and
-the README's table gives the figures and the run behind each.
+The tile's views come from a signed-off layout. The top's come from a layout
+with no router violation that is not signed off: it misses setup by 12 ps on
+two engine TREADY inputs, its engine stream ports reach the tiles' pins with no
+buffer at the top, and its grid's via stacks break M6's maximum width.
+``signoff/pending`` lists every open item and the README's table gives the
+figures and the run behind each.
