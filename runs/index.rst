@@ -178,3 +178,24 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0
      - 0
      - 5,915
+   * - `r12_scan_enable_slew <r12_scan_enable_slew.rst>`__
+     - f9cc157
+     - acd_tile
+     - whole sign-off, SIGNOFF PASS
+     - +2.2 (sign-off +20.4)
+     - 0
+     - +6.7 (sign-off +9.2)
+     - 0
+     - 0
+     - 5,915
+   * - `r12_scan_enable_slew <r12_scan_enable_slew.rst>`__
+     - f9cc157
+     - acd_top
+     - whole sign-off, whole sign-off through DRC, stopped at landing before its
+       timing audits, clocks, power and IR
+     - -3.0 (sign-off -12.0)
+     - -7.4
+     - +8.6 (sign-off +8.4)
+     - 0
+     - 0 by the router; sign-off 2 rules fail (2,340 markers)
+     - 12,817
