@@ -111,11 +111,15 @@ functional mode's still to come. Its verdicts so far:
        crossings, rtl, equiv, coverage, bench, structure, design, size, lock
      - passed where run
      - pass
-   * - routing, macros, sdc, constrained, exceptions, clocks, power, ir,
-       levels, record
+   * - power
      - not run
-     - not reached at landing; a second run of clocks, power and IR alone, with
-       its own output folder, had not ended either
+     - pass, in a second run of clocks, power and IR alone with its own
+       output folder; each tile counts with the 77.41 mW of its own run
+   * - routing, macros, sdc, constrained, exceptions, clocks, ir, levels,
+       record
+     - not run
+     - not reached at landing; the second run had not reached clocks and IR
+       either
 
 The M6 markers are the pads of the grid's stacked vias from the M8 straps
 down to the M5 straps, 0.288 um wide and 1.536 um tall, against M6's maximum
