@@ -48,10 +48,11 @@ set ring [at_mean_arrival ring_clk]
 
 # Engine edge: the top's 350 ps, and 20 ps for its port buffer and the wire to the tile.
 # The top joins these pins to its ports by plain wires, and its tree places a tile's
-# registers only to within some 30 ps of its own mean at FF (45 ps late at one routed
-# top), so the tile keeps that much hold in hand: 50 ps on inputs, 30 ps on outputs.
+# registers only to within some 30 ps of its own mean (45 ps late at FF at one routed
+# top, 20 ps early at SS at another), so the tile keeps that much in hand: 30 ps of
+# setup on inputs, and 50 ps of hold on inputs and 30 ps on outputs.
 set engine_inputs [get_ports {eng_s_tvalid eng_s_tdata* eng_s_tkeep* eng_s_tlast eng_s_tid* eng_m_tready}]
-set_input_delay {*}$core -max 370 $engine_inputs
+set_input_delay {*}$core -max 400 $engine_inputs
 set_input_delay {*}$core -min -50 $engine_inputs
 set_output_delay {*}$core -max 370 $engine_outputs
 set_output_delay {*}$core -min -30 $engine_outputs

@@ -403,7 +403,7 @@ short path on our side.
      - first core reset register, spine centre
    * - ``eng_s_*``, ``eng_m_*``
      - tile
-     - 370 ps
+     - 400 ps in, 370 ps out
      - two-entry register slices
    * - ``xbar_*``, ``ctl_*``
      - tile
@@ -422,7 +422,11 @@ wires, where hold repair has no room, and its tree places each tile's registers
 only to within about 30 ps of its own mean arrival at FF, and about 45 ps late
 at one routed top (run r09). The tile therefore takes a minimum delay of -50 ps
 on its engine inputs and -30 ps on its engine outputs, so that its own hold
-repair keeps that much in hand. At the spine edge the top's wires of up to about
+repair keeps that much in hand. Setup needs the same care on the inputs, whose
+paths fan out to the slices' enables: at run r11 the two tiles at the east end
+were clocked about 20 ps before the others at SS and missed setup on
+``engN_m_tready`` by 13 ps. The tile's engine inputs therefore take 400 ps, 30 ps
+above their share, while its outputs, which have some 80 ps to spare, keep 370 ps. At the spine edge the top's wires of up to about
 330 um (see Spine) get 520 ps of each cycle and the tile keeps the other
 350 ps.
 
