@@ -110,11 +110,10 @@ STAGE_INPUT_final = eco.odb
 STAGE_EXTRA_scan_stitch = flow/scan.tcl
 STAGE_EXTRA_place = flow/scan.tcl
 STAGE_EXTRA_cts = flow/scan.tcl
-STAGE_EXTRA_eco = flow/scan_enable.tcl
 
 # a level's own script where it has one, else the shared one
 stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)
-FLOW_COMMON := flow/setup.tcl
+FLOW_COMMON := flow/setup.tcl flow/scan_enable.tcl
 LEVEL_INPUTS_acd_tile := $(wildcard $(LAYOUT_HOOKS)/acd_tile.tcl) flow/config/acd_tile.tcl constraints/acd_tile.func.sdc constraints/acd_tile.shift.sdc $(LIB_STAMPS)
 TILE_VIEWS := $(BUILD)/acd_tile/views/acd_tile.lef $(foreach corner,SS TT FF,$(BUILD)/acd_tile/views/acd_tile_$(corner).lib)
 LEVEL_INPUTS_acd_top := $(wildcard $(LAYOUT_HOOKS)/acd_top.tcl) flow/config/acd_top.tcl constraints/acd_top.func.sdc constraints/acd_top.shift.sdc $(LIB_STAMPS) $(TILE_VIEWS)
@@ -200,7 +199,7 @@ $(BUILD)/$(2)/reports/final_$(3)_metrics.txt: $(BUILD)/$(2)/stamps/final_report_
 	  || { tail -30 $(BUILD)/$(2)/logs/report_final_$(3).log; exit 1; }
 	@echo "$(2) routed, $(3) mode:"; cat $$@
 
-$(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
+$(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE
 	$$(content_stamp)
 
 $(1)-final-report: $(BUILD)/$(2)/reports/final_$(3)_metrics.txt

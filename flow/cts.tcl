@@ -201,7 +201,7 @@ foreach {iterm net} $hung_pins {
 puts "core_clk mean arrival [format %.1f [mean_clock_arrival core_clk $setup_corner]] ps at $setup_corner"
 
 # repair at both corners
-repair_design
+with_scan_enable_free {repair_design}
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers may use the delay cells, which the rest of the flow leaves alone.
 unset_dont_use $hold_cells
@@ -212,7 +212,7 @@ set_dont_use $hold_cells
 # again after them, and hold once more only where that broke it.
 if {[info exists hold_slew_rounds]} {
     for {set round 0} {$round < $hold_slew_rounds} {incr round} {
-        repair_design
+        with_scan_enable_free {repair_design}
         if {[worst_slack -min] >= 0} break
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

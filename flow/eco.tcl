@@ -8,7 +8,6 @@ proc read_parasitics {} {
     }
 }
 source flow/setup.tcl
-source flow/scan_enable.tcl
 file mkdir $results/reports
 foreach report [glob -nocomplain $results/reports/eco_drc*.rpt] {
     file delete $report

@@ -26,7 +26,7 @@ if {[llength $hard_blocks]} {
     balance_block_clocks [lindex $corners 0] {estimate_parasitics -global_routing}
 }
 
-repair_design -slew_margin $slew_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -36,7 +36,7 @@ set_dont_use $hold_cells
 # again after them, and hold once more only where that broke it.
 if {[info exists hold_slew_rounds]} {
     for {set round 0} {$round < $hold_slew_rounds} {incr round} {
-        repair_design -slew_margin $slew_margin
+        with_scan_enable_free {repair_design -slew_margin $slew_margin}
         if {[worst_slack -min] >= 0} break
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

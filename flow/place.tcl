@@ -16,15 +16,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
-# Scan enable tree, built on the final places of its loads. The scan enable is constant
-# in this mode, and repairs pass over a constant net: it is freed for one more design
-# repair, so that the tree's trunk gets the repeaters it needs.
+# Scan enable tree, built on the final places of its loads, and one more design repair,
+# so that the tree's trunk gets the repeaters it needs
 source flow/scan.tcl
 buffer_tree [input_net scan_en] {*}$scan_enable_fanout {*}$scan_enable_buffers
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable_free {repair_design}
 detailed_placement
 check_placement
 

@@ -7,7 +7,6 @@ proc read_parasitics {} {
     }
 }
 source flow/setup.tcl
-source flow/scan_enable.tcl
 file mkdir $results/reports
 
 set setup_corner [lindex $corners 0]

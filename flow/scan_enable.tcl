@@ -1,6 +1,6 @@
 # The functional mode holds scan_en at 0, and the timer then gives the scan enable's
-# tree no slew, while sign-off times it. Slew counts and design repairs on the routed
-# level run with the case analysis lifted.
+# tree no slew, while sign-off times it. Slew counts and design repairs from the tree's
+# building on run with the case analysis lifted.
 
 proc with_scan_enable_free {body} {
     if {$::mode eq "func"} {

@@ -52,6 +52,8 @@ read_sdc [set sdc_$mode]
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$design.tcl]} {
     source $::env(LAYOUT_HOOKS)/$design.tcl
 }
+source flow/scan_enable.tcl
+
 proc hook {name} {
     if {[llength [info procs ::hook_$name]]} {
         ::hook_$name

@@ -72,7 +72,9 @@ set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # clock tree: LVT buffers, clock wires estimated on M6. The tiles are sinks with their own
 # insertion delay, which their timing models give, and no macro clock pin is hung by hand.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Only the two largest buffers: with BUFx4 and BUFx8 as well, the tree was some 50 ps
+# deeper and its routed registers spread over 104 ps in place of 49 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M6
 set clock_max_skew 30
 set hung_clock_macros {}
