@@ -149,6 +149,39 @@ foreach object [concat $hop_nets $hop_cells] {
 }
 puts "bypass: [dict size [dict get $stages west]] bits fixed in three stages, [llength $hop_cells] hop cells, [llength $hop_nets] hop nets kept from repair"
 
+# Engine port buffers: every engine port reaches its tile's pin through one buffer in the
+# rows between the die edge and the tile, where the placer puts it. The tile pin moves to a
+# net of its own, so that the port keeps its net's name. Repair may add hold buffers on
+# either side, but keeps this one.
+set port_buffer_master [$db findMaster $port_buffer]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match eng* $port]} continue
+    set net [$bterm getNet]
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+        error "engine port $port does not meet exactly one tile pin"
+    }
+    set tile_pin [lindex $pins 0]
+    set name port_buffer_[string map {\[ _ \] {}} $port]
+    set buffer [odb::dbInst_create $block $port_buffer_master $name]
+    set tile_net [odb::dbNet_create $block ${name}_tile]
+    $tile_pin disconnect
+    $tile_pin connect $tile_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tile_net
+    } else {
+        [$buffer findITerm A] connect $tile_net
+        [$buffer findITerm Y] connect $net
+    }
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+global_connect
+puts "engine ports buffered: $port_buffers"
+
 global_placement -timing_driven -density $place_density
 
 write_db $::env(OUTPUT)

@@ -17,10 +17,6 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {$tile < 4 ? $die_height : 0}]
     place_pin -pin_name $name -layer $engine_pin_layer -location [list $x $y] -force_to_die_boundary
-
-    # The port meets its tile pin across the edge margin, where no row has room for a
-    # buffer, and its budget is the tile's own: the net stays a plain wire.
-    [$bterm getNet] setDoNotTouch 1
     incr engine_pins
 }
 puts "engine pins placed over their tiles: $engine_pins"

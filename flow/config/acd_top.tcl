@@ -11,7 +11,9 @@ set tile_instances {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_ti
 set side_column 12.096
 set tile_channel 10.368
 set spine_height 60.48
-set edge_margin 2.16
+# The edge margin leaves 14 rows between the die edge and each tile for the engine ports'
+# buffers, and with the M8 offset below the first and the last M8 strap cross those rows.
+set edge_margin 5.4
 set core_margin 0.54
 set routing_layers M2-M7
 set clock_layers M6-M7
@@ -46,11 +48,14 @@ set strap_pitch 5.4
 set strap_offset 1.2
 set m8_width 1.6
 set m8_pitch 10.8
+set m8_offset 0.54
 set m9_width 1.6
 set m9_pitch 25.0
+set stack_rows 6
 
-# placement
+# placement, with a buffer for each engine port in the rows under its tile
 set place_density 0.55
+set port_buffer BUFx3_ASAP7_75t_L
 
 # bypass hops: stages this far inside the side columns, a strong driver after the first two
 # stages and an inverter of the netlist resized as the repeater in each channel
