@@ -103,6 +103,13 @@ set slew_margin 10
 # M7 have few pins and vias to reach, and over the tiles they carry the spine's buses.
 set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
 
+# tile clock trim after routing: rounds, what passing a buffer gains (ps), and the buffer
+# that delays a tile's clock pin with its delay there (ps), as run r14 measured them
+set tile_trim_rounds 2
+set tile_trim_pass_gain 25
+set tile_trim_buffer BUFx2_ASAP7_75t_R
+set tile_trim_buffer_delay 30
+
 # detailed routing, ECO (ps) and fill
 set route_iterations 64
 set eco_reach 200
