@@ -118,7 +118,7 @@ Stages
    * - route
      - ``route.tcl``
      - ``route.odb``, ``route.spef``
-     - detailed routing, then extraction
+     - detailed routing, then extraction; at the top each tile's clock pin trimmed on the extracted parasitics
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
@@ -168,8 +168,8 @@ Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 The tile's budgets follow from the top's. On the engine edge, a top port meets its tile
-pin straight across the 2.16 um margin between die edge and tile, as a plain wire that
-the flow marks untouchable. We allow 20 ps for that wire and the port's load, so the tile
+pin across the 5.4 um margin between die edge and tile, through one buffer in the rows of
+that margin. We allow 20 ps for the buffer, its wires and the port's load, so the tile
 sees 370 ps outside and keeps 474 ps of the 844 ps cycle (870 ps less 26 ps of
 uncertainty) for its own logic.
 
@@ -268,7 +268,7 @@ macro row on M5. The pins are placed after the grid, so none lands under a strap
 Top floorplan
 -------------
 
-The top is 884.736 x 341.28 um (2.59 : 1). Tiles 0 to 3 form the north row (R0) and tiles
+The top is 884.736 x 347.76 um (2.54 : 1). Tiles 0 to 3 form the north row (R0) and tiles
 4 to 7 the south row (MX), west to east, so that every tile has its engine edge on the
 die edge and its spine edge on the spine. The widths and heights follow from the tile.
 
@@ -284,7 +284,7 @@ die edge and its spine edge on the spine. The widths and heights follow from the
    * - three channels between tiles
      - 10.368 um each
    * - engine edge margins, north and south
-     - 2.16 um each
+     - 5.4 um each
    * - two tile rows
      - 2 x 138.24 um
    * - spine
@@ -295,7 +295,11 @@ global route left 7,390 congested gcell edges, mostly on M4 and M6 at the tiles'
 edges, where each tile brings 745 pins. At 56.16 um (2.63 : 1) it left 2, and at 60.48 um
 none, so we took 60.48 um. These trials were made with the first, smaller tile.
 
-Each engine port sits straight over its tile's pin on the die edge. Descriptors,
+Each engine port sits straight over its tile's pin on the die edge. A BUFx3 joins the
+two, in the 14 rows that the edge margin leaves outside the tile's halo. These buffers are
+made before global placement, which puts them between their pins, and repair keeps them,
+since sign-off asks for a buffer at every port that switches. At 2.16 um the margin had
+rows for none of the 4,720, and the ports met their tiles by plain wires (run r12). Descriptors,
 completions, the ring, clocks, reset and scan enter on the west edge beside the spine.
 The bypass bus enters on the west edge and leaves on the east edge. Bit k has one
 height for both of its pins, over the south tile row for bits 0 to 287 and over the north
@@ -316,11 +320,14 @@ one cycle, and doubled the crossbar's wires at the cuts between tile columns (ru
 and r08).
 
 The top's grid has M1 and M2 rails and M5 straps where the spine, columns and channels
-have rows, M8 straps (1.6 um, a pair every 10.8 um) across the die and M9 straps (1.6 um,
-a pair every 25 um) as the top's supply pins. Via stacks join M8 to the tiles' M5 straps
-and to the spine's, with no supply wire on M6 or M7. The cuts of the M5 to M8 stacks
-stand 0.078 um apart and those between M8 and M9 0.114 um, as the deck's spacing rules
-need. With an M8 pair every 10.8 um, a tile's strap is fed every 10.8 um along its length.
+have rows, M8 straps (1.6 um, a pair every 10.8 um from 0.54 um, so that the first and the
+last pair cross the port buffers' rows) across the die and M9 straps (1.6 um, a pair every
+25 um) as the top's supply pins. Via stacks join M8 to the tiles' M5 straps and to the
+spine's, with no supply wire on M6 or M7. The cuts of the M5 to M8 stacks stand 0.078 um
+apart and those between M8 and M9 0.114 um, as the deck's spacing rules need. A stack
+keeps six rows of cuts under its M8 strap, so that its M6 pad is 0.444 um tall, since M6
+may be at most 0.64 um wide across its direction. Stacks as wide as the strap left 1.536 um
+pads and 2,220 markers of that rule (run r12). With an M8 pair every 10.8 um, a tile's strap is fed every 10.8 um along its length.
 
 Power grid sizing
 ~~~~~~~~~~~~~~~~~
@@ -428,8 +435,21 @@ tool's own, in ``tools/hooks/acd_top.tcl``), reads the constraints again so that
 budgets count from the mean on those routes, and sets each tile's clock pin again by
 adding or removing its hold-back buffers (``flow/clocks.tcl``). After routing the tiles'
 registers stood within about 20 ps of each other and 31 ps after the top's mean at SS
-(run r11). Because the top joins the tiles' engine pins to its ports by plain wires, the
-tile keeps 50 ps of hold in hand on its engine inputs and 30 ps on its outputs.
+(run r11). The tile keeps 50 ps of hold in hand on its engine inputs and 30 ps on its
+outputs, since the top's hold repair sees its side of these paths only.
+
+That is still too coarse for the engine ports. Each runs through one port buffer between
+its pin and the tile, which repair keeps, so only the tile's clock can move its slack, and
+the tile keeps just 30 ps of setup margin on its engine inputs and what its outputs have to
+spare. At run r13 the routed top clocked tiles 2 and 6 some 18 ps too late: their outputs
+missed setup by 10.4 ps while their inputs kept 25.7 ps. The top's route stage therefore
+trims the tiles' clocks once the layout is extracted (``flow/top_route.tcl``). For each
+tile it takes the worst setup slack of the engine paths that the tile launches and of those
+that it captures, and moves the tile's clock pin where that raises the lesser of the two:
+one level up the tree, onto the net that feeds the buffer driving the pin (about 25 ps
+earlier), or behind one more ``BUFx2`` (about 30 ps later). A tile moves once, and the
+layout is routed incrementally and extracted again after each round. The spine's paths to
+and from the tile shift with it, and the ECO that follows repairs them.
 
 The SRAM clock buffers of the tile are driven from a second buffer beside their tap, so
 that the wire to the macro does not load the tree net. Before that, seven of the eight

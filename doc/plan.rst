@@ -384,7 +384,7 @@ short path on our side.
    * - ``engN_s_*``, ``engN_m_*``
      - top
      - 350 ps
-     - tile register slices (the tile's engine edge is 3 um from the die edge)
+     - tile register slices (the tile's engine edge is 5.4 um from the die edge)
    * - ``desc_*``, ``cmpl_*``
      - top
      - 435 ps
@@ -415,10 +415,10 @@ short path on our side.
      - as above
 
 At the engine edge the tile takes the top's 350 ps plus 20 ps for the top's
-port buffer and the 3 um join. That leaves 870 - 370 - 26 = 474 ps for the
+port buffer and the 5.4 um join. That leaves 870 - 370 - 26 = 474 ps for the
 path between pin and register inside the tile, which is why the register
-slices stand beside the pins. The top joins these pins to its ports by plain
-wires, where hold repair has no room, and its tree places each tile's registers
+slices stand beside the pins. The top joins these pins to its ports through one
+buffer each, in the rows between the die edge and the tile, and its tree places each tile's registers
 only to within about 30 ps of its own mean arrival at FF, and about 45 ps late
 at one routed top (run r09). The tile therefore takes a minimum delay of -50 ps
 on its engine inputs and -30 ps on its engine outputs, so that its own hold
@@ -511,7 +511,9 @@ The outlines below are the plan's. Layout changed two of them. The tile is
 207.36 x 138.24 um, because at 185 x 121 um the two cell strips beside the
 SRAM row overflowed on M2 and M4 after the clock tree (38,009 edges, run r04),
 and the spine is 60.48 um, because the tiles' spine-edge pins overflowed at
-about 50 um (run r02). The die is therefore 884.7 x 341.3 um, 2.59 : 1, and
+about 50 um (run r02), and the engine edge margins are 5.4 um, because each
+engine port needs a buffer at the top and the 3 um strips had rows for none
+(run r13). The die is therefore 884.7 x 347.8 um, 2.54 : 1, and
 the tile's utilization is about 37% against the 62% target, which stays open
 (run r06 shows why no floorplan with this SRAM row reaches it).
 
@@ -651,8 +653,8 @@ Die outline
      - 794 / 296
      - 2.7 : 1
 
-The 3 um strips along the north and south edges join the die's engine pins to
-the tile pins below them. The 10 um channels between tiles hold only top-level
+The strips along the north and south edges hold a buffer for each engine port,
+between the die's engine pin and the tile pin below it. The 10 um channels between tiles hold only top-level
 fill, taps and the clock and scan wires between neighbours. The columns hold
 the first and last bypass stages next to their pins.
 
