@@ -8,11 +8,14 @@ set sdc_shift constraints/acd_top.shift.sdc
 
 # floorplan: two rows of four tiles with the spine between them, derived in the flow document
 set tile_instances {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
-set side_column 12.096
+set side_column 16.416
 set tile_channel 10.368
 set spine_height 60.48
 # The edge margin leaves 14 rows between the die edge and each tile for the engine ports'
-# buffers, and with the M8 offset below the first and the last M8 strap cross those rows.
+# buffers, and the side columns widen to keep the outline at 2.57 : 1. Columns and
+# channels are multiples of 0.864 um, which keeps the tiles' pins on the routing tracks.
+# With the M8 pitch, offset and spacing below, the first and the last pair of M8 straps
+# cross those rows, each strap far enough in for its via stacks.
 set edge_margin 5.4
 set core_margin 0.54
 set routing_layers M2-M7
@@ -47,8 +50,9 @@ set strap_width 0.312
 set strap_pitch 5.4
 set strap_offset 1.2
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 10.725
 set m8_offset 0.54
+set m8_spacing 1.0
 set m9_width 1.6
 set m9_pitch 25.0
 set stack_rows 6
