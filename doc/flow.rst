@@ -268,7 +268,7 @@ macro row on M5. The pins are placed after the grid, so none lands under a strap
 Top floorplan
 -------------
 
-The top is 884.736 x 347.76 um (2.54 : 1). Tiles 0 to 3 form the north row (R0) and tiles
+The top is 893.376 x 347.76 um (2.57 : 1). Tiles 0 to 3 form the north row (R0) and tiles
 4 to 7 the south row (MX), west to east, so that every tile has its engine edge on the
 die edge and its spine edge on the spine. The widths and heights follow from the tile.
 
@@ -278,7 +278,7 @@ die edge and its spine edge on the spine. The widths and heights follow from the
    * - Part
      - Size
    * - west and east columns
-     - 12.096 um each
+     - 16.416 um each
    * - four tiles
      - 4 x 207.36 um
    * - three channels between tiles
@@ -299,8 +299,14 @@ Each engine port sits straight over its tile's pin on the die edge. A BUFx3 join
 two, in the 14 rows that the edge margin leaves outside the tile's halo. These buffers are
 made before global placement, which puts them between their pins, and repair keeps them,
 since sign-off asks for a buffer at every port that switches. At 2.16 um the margin had
-rows for none of the 4,720, and the ports met their tiles by plain wires (run r12). Descriptors,
-completions, the ring, clocks, reset and scan enter on the west edge beside the spine.
+rows for none of the 4,720, and the ports met their tiles by plain wires (run r12).
+With the 5.4 um margins and 12.096 um columns the outline fell to 2.54 : 1 (run r14), so
+the columns grew to 16.416 um. Columns and channels are multiples of 0.864 um, which keeps
+the tiles' pins on the routing tracks: at 15.876 um the router found no access point for
+5,340 of them (run r15).
+
+Descriptors, completions, the ring, clocks, reset and scan enter on the west edge beside
+the spine.
 The bypass bus enters on the west edge and leaves on the east edge. Bit k has one
 height for both of its pins, over the south tile row for bits 0 to 287 and over the north
 row for bits 288 to 575, 0.48 um apart. Its first stage stands in the west column at that
@@ -320,14 +326,22 @@ one cycle, and doubled the crossbar's wires at the cuts between tile columns (ru
 and r08).
 
 The top's grid has M1 and M2 rails and M5 straps where the spine, columns and channels
-have rows, M8 straps (1.6 um, a pair every 10.8 um from 0.54 um, so that the first and the
-last pair cross the port buffers' rows) across the die and M9 straps (1.6 um, a pair every
+have rows, M8 straps (1.6 um, a VSS and a VDD strap 1 um apart, a pair every 10.725 um)
+across the die and M9 straps (1.6 um, a pair every
 25 um) as the top's supply pins. Via stacks join M8 to the tiles' M5 straps and to the
 spine's, with no supply wire on M6 or M7. The cuts of the M5 to M8 stacks stand 0.078 um
 apart and those between M8 and M9 0.114 um, as the deck's spacing rules need. A stack
 keeps six rows of cuts under its M8 strap, so that its M6 pad is 0.444 um tall, since M6
 may be at most 0.64 um wide across its direction. Stacks as wide as the strap left 1.536 um
-pads and 2,220 markers of that rule (run r12). With an M8 pair every 10.8 um, a tile's strap is fed every 10.8 um along its length.
+pads and 2,220 markers of that rule (run r12). With an M8 pair every 10.725 um, a tile's
+strap is fed about every 10.7 um along its length.
+
+The pitch and offset of the M8 pairs are set so that the first and the last pair cross
+the port buffers' rows along the north and south edges, and each strap lies far enough
+into those rows for its stacks, whose six rows of cuts sit at the strap's centre. The two
+straps of a pair stand 1 um apart, the spacing that the technology LEF asks between wide
+M8 wires. At other pitches the grid builder left the VSS straps of the north rows without
+a stack, and those rows were then fed only along their rails from the columns.
 
 Power grid sizing
 ~~~~~~~~~~~~~~~~~
@@ -335,7 +349,7 @@ Power grid sizing
 These figures are estimates, since no power or IR run has been made yet. A tile draws
 28 mW in its SRAMs and, taking its logic at about as much again, some 80 mA at 0.7 V, or
 2.4 mA on each of its 34 VDD straps. A 0.312 um M5 strap has about 1.5 ohm per um, so a
-10.8 um stretch between two feeds, carrying a tenth of its strap's current spread along
+10.7 um stretch between two feeds, carrying a tenth of its strap's current spread along
 it, drops about 0.5 mV at its middle. The rails between straps add about 0.2 mV. Both
 stay well inside the tile's 5.6 mV share (0.8% of 0.7 V). With feeds 50 um apart and
 0.12 um straps, the same estimate gives about 25 mV, the case of finding R9 of the design

@@ -507,13 +507,15 @@ A tile core chain holds about 980 flops, and a top core chain about 4,400
 Floorplan
 ---------
 
-The outlines below are the plan's. Layout changed two of them. The tile is
+The outlines below are the plan's. Layout changed most of them. The tile is
 207.36 x 138.24 um, because at 185 x 121 um the two cell strips beside the
 SRAM row overflowed on M2 and M4 after the clock tree (38,009 edges, run r04),
 and the spine is 60.48 um, because the tiles' spine-edge pins overflowed at
-about 50 um (run r02), and the engine edge margins are 5.4 um, because each
-engine port needs a buffer at the top and the 3 um strips had rows for none
-(run r13). The die is therefore 884.7 x 347.8 um, 2.54 : 1, and
+about 50 um (run r02). The engine edge margins are 5.4 um, because each engine
+port needs a buffer at the top and the first strips, 2.16 um, had rows for
+none (run r13), and the west and east columns are 16.4 um, which keeps the
+outline near 2.7 : 1 with the taller margins. The die is therefore 893.4 x
+347.8 um, 2.57 : 1, and
 the tile's utilization is about 37% against the 62% target, which stays open
 (run r06 shows why no floorplan with this SRAM row reaches it).
 
