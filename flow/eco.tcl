@@ -19,6 +19,9 @@ if {![info exists eco_rounds]} {
 if {![info exists hold_slew_rounds]} {
     set hold_slew_rounds 1
 }
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0
+}
 set block [ord::get_db_block]
 set drc_report $results/reports/route_drc.rpt
 set written 0
@@ -30,7 +33,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # An ECO mends the last few paths. A miss beyond the set reach goes back to the earlier
     # stages. The router's last violations are routed again in the same round.
-    set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$eco_reach}]
+    set repair_setup [expr {$setup_slack < $eco_setup_margin && $setup_slack >= -$eco_reach}]
     set repair_hold [expr {$hold_slack < 0 && $hold_slack >= -$eco_reach}]
     set repair_slew [expr {$slew_violations > 0}]
     set reroute [expr {[file size $drc_report] > 0}]
@@ -64,7 +67,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     if {$repair_setup} {
-        repair_timing -setup -skip_cell_moves
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
     if {$repair_hold} {
         unset_dont_use $hold_cells

@@ -117,6 +117,9 @@ set tile_trim_buffer_delay 30
 # detailed routing, ECO (ps) and fill
 set route_iterations 64
 set eco_reach 200
+# The ECO repairs setup to this margin (ps): sign-off read the top's worst setup path 4 ps
+# worse than the flow did (run r15).
+set eco_setup_margin 5
 # The router stops after this long and the stages after it go on from its best result (s).
 set route_time_limit 2700
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
