@@ -199,3 +199,54 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0
      - 0 by the router; sign-off 2 rules fail (2,340 markers)
      - 12,817
+   * - `r13_port_buffers <r13_port_buffers.rst>`__
+     - 7842f14
+     - acd_tile
+     - whole sign-off, SIGNOFF PASS
+     - +12.9 (sign-off +21.5)
+     - 0
+     - +7.1 (sign-off +9.3)
+     - 0
+     - 0
+     - 5,929
+   * - `r13_port_buffers <r13_port_buffers.rst>`__
+     - 7842f14
+     - acd_top
+     - GDS and final reports
+     - -10.4
+     - -28.2
+     - +4.0
+     - 0 short of tracks
+     - 0 by the router
+     - 12,988
+   * - `r14_tile_clock_trim <r14_tile_clock_trim.rst>`__
+     - f809f93
+     - acd_top
+     - GDS, final reports and own checks; whole sign-off stopped after its
+       first checks, as the outline failed the floorplan check
+     - -4.7
+     - -6.8
+     - +4.0
+     - 0 short of tracks
+     - 0 by the router
+     - 12,988
+   * - `r15_top_signoff <r15_top_signoff.rst>`__
+     - d640ff5
+     - acd_top
+     - GDS, own checks and whole sign-off
+     - -0.8 (sign-off -5.0)
+     - -1.1 (sign-off -13.8)
+     - +7.8 (sign-off +9.0)
+     - 0 short of tracks
+     - 0 by the router; sign-off 1 rule open (178 markers)
+     - 13,318
+   * - `r16_eco_setup_margin <r16_eco_setup_margin.rst>`__
+     - fcb3077
+     - acd_top
+     - GDS and final reports; sign-off's slack and electrical checks
+     - +1.0 (sign-off -1.2)
+     - 0
+     - +7.8 (sign-off +9.0)
+     - 0 short of tracks
+     - 0 by the router
+     - 13,320

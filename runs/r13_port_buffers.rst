@@ -83,3 +83,8 @@ The tile of this run passed its whole sign-off at six cores::
 with setup +21.5 ps and hold +9.3 ps (sign-off's figures), 76.9 mW and IR
 drop 0.43%. Its DRC ran on 59 of the tile's 294 windows and found nothing
 beyond the stock cells' markers. Its figures are in ``runs/signoff.csv``.
+
+.. figure:: pictures/r13_acd_tile_final.png
+   :width: 90%
+
+   ``acd_tile`` as signed off in this run, the tile of every later run.
