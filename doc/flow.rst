@@ -122,7 +122,7 @@ Stages
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
-     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations
+     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations; at the top setup is repaired to a 5 ps margin, since sign-off read it 4 ps worse than the flow (run r15)
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final/``

@@ -60,16 +60,19 @@ Port budgets
 
 The block takes the engine streams with 350 ps outside, the descriptors and
 completions with 435 ps, the bypass bus with 470 ps and the ring with 5 ns,
-each counted from the mean clock arrival at the block's port registers. Each
-stream port has a two-entry register slice beside its pins. The bypass bus
-crosses from the west edge to the east edge in exactly three register stages.
+each counted from the mean clock arrival at the block's port registers. Every
+port that switches has a buffer beside its pin. Each stream port then meets a
+two-entry register slice inside its tile, whose engine edge stands 5.4 um from
+the die edge. The bypass bus crosses from the west edge to the east edge in
+exactly three register stages.
 
 Power
 -----
 
 The tile's supply pins are its M5 straps. The top has M8 and M9 straps over
 the whole die with via stacks down to the tile and spine straps, and no supply
-wiring on M6 or M7. The IR-drop share is 0.8% for the tile and 2.2% for the
+wiring on M6 or M7. Its supply pins are the M9 straps, a VDD and VSS pair
+every 25 um. The IR-drop share is 0.8% for the tile and 2.2% for the
 top, with one VDD and one VSS bump every 50 um assumed over the die. That bump
 pitch is an assumption for integration to confirm.
 
@@ -86,8 +89,9 @@ State of the views
 ------------------
 
 The tile's views come from a signed-off layout. The top's come from a layout
-with no router violation that is not signed off: it misses setup by 12 ps on
-two engine TREADY inputs, its engine stream ports reach the tiles' pins with no
-buffer at the top, and its grid's via stacks break M6's maximum width.
-``signoff/pending`` lists every open item and the README's table gives the
-figures and the run behind each.
+with no router violation that is not signed off: sign-off's timing of it
+misses setup at SS by about 1 ps on four endpoints, and in each tile the via
+pads of one supply strap that straddles an SRAM's west edge break the M4
+width rule. ``signoff/pending`` lists
+every open item and the README's table gives the figures and the run behind
+each.
