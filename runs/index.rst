@@ -236,7 +236,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - GDS, own checks and whole sign-off
      - -0.8 (sign-off -5.0)
      - -1.1 (sign-off -13.8)
-     - +7.8 (sign-off +9.0)
+     - +7.8 (sign-off +4.4)
      - 0 short of tracks
      - 0 by the router; sign-off 1 rule open (178 markers)
      - 13,318
@@ -246,7 +246,7 @@ row says sign-off. Overflow counts congested global-route edges.
      - GDS and final reports; sign-off's slack and electrical checks
      - +1.0 (sign-off -1.2)
      - 0
-     - +7.8 (sign-off +9.0)
+     - +7.8 (sign-off +4.4)
      - 0 short of tracks
      - 0 by the router
      - 13,320

@@ -87,7 +87,7 @@ Sign-off
      - open: setup -12.0 ps at SS
      - open: setup -5.0 ps at SS on 6 of 31,455 endpoints (TNS -13.8 ps), from
        ``u_tile0/xbar_tx_tag[23]`` to ``u_xbar.route_q[49]`` and on the engine
-       inputs of tiles 1 and 5; hold +9.0 ps at FF
+       inputs of tiles 1 and 5; hold +4.4 ps at FF
    * - lock, size, design, structure, bench, coverage, equiv, rtl, crossings,
        gatesim, mutants, grid, macros, power, placement, parasitics, corners
      - passed where run
@@ -115,7 +115,11 @@ the via pads that join the tile's VSS strap at x 104.18 to 104.50 to the M4
 supply rails of the SRAM ``g_bank[2].u_sram_high``, whose rails begin at
 x 104.27: that strap straddles the SRAM's west edge. No pad elsewhere on the
 SRAMs was flagged. Moving the tile's straps off the SRAMs' edges needs a new
-tile layout and a new tile sign-off, which this session did not start.
+tile layout and a new tile sign-off, which were not started. Worked out from
+the SRAMs' places and the strap pitch, not built: with the tile's straps
+0.144 um further east (an offset of 1.344 um), every strap stands at least
+50 nm clear of every SRAM edge and rail end, and no other shift on the
+0.048 um grid does.
 
 The tile's own whole run was copied into this build's sign-off folder before
 the top's run reached its levels check, since the top's run looks for it

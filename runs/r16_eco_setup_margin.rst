@@ -12,12 +12,18 @@ is unchanged.
 The top was rebuilt from its floorplan at eight threads. Everything up to the
 ECO is the layout of r15; the ECO's first round then ended at +0.1 ps and the
 second at +1.0 ps. A run of sign-off's slack and electrical checks alone, with
-an output folder of its own, timed this layout; it was stopped once the
-functional mode's three corners had been timed, because the next build was
-about to overwrite the layout under it, so its verdicts were not printed.
-A second run of the same two checks on the layout built again from the
-same commit had not ended at landing. The first run's reports for the
-functional mode:
+an output folder of its own, was stopped once the functional mode's corners
+had been timed, because the next build was about to overwrite the layout
+under it. A second such run, on the layout built again from the same commit,
+ended::
+
+    SIGNOFF PARTIAL acd_top (not signed off): 1 passed; open: slack; ...
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.001245 ns, eng1_s_tdata[88] to
+          u_tile1/eng_s_tdata[88]; 4 of 31455 endpoints miss, by 0.003524 ns in all
+    PASS  electrical   13 of 13 items passed
+
+Its four endpoints at SS:
 
 ::
 
@@ -25,7 +31,7 @@ functional mode:
                    -0.0012 ns  u_tile0 to u_xbar.route_q[49]
                    -0.0010 ns  eng5_s_tdata[88] to u_tile5
                    -0.0001 ns  u_tile0 to u_xbar.route_q[1]
-    func FF hold   +0.0090 ns
+    func FF hold   +0.0044 ns
 
 .. list-table:: ``acd_top``, setup at SS in the functional mode
    :header-rows: 1
@@ -38,13 +44,12 @@ functional mode:
      - +1.0
    * - Sign-off (ps)
      - -5.0 (6 endpoints, TNS -13.8), whole run
-     - -1.2 (4 endpoints), functional mode's reports only
+     - -1.2 (4 endpoints, TNS -3.5), slack check alone
    * - Hold at FF, flow / sign-off (ps)
-     - +7.8 / +9.0
-     - +7.8 / +9.0
+     - +7.8 / +4.4
+     - +7.8 / +4.4
 
-The shift mode, the electrical check and every other check were not run on
-this layout. The four endpoints left are the two crossbar registers, which a
+No check but slack and electrical was run on this layout. The four endpoints left are the two crossbar registers, which a
 later ECO round might still mend, and the engine inputs of tiles 1 and 5.
 
 Tiles 1 and 5
