@@ -119,7 +119,11 @@ tile layout and a new tile sign-off, which were not started. Worked out from
 the SRAMs' places and the strap pitch, not built: with the tile's straps
 0.144 um further east (an offset of 1.344 um), every strap stands at least
 50 nm clear of every SRAM edge and rail end, and no other shift on the
-0.048 um grid does.
+0.048 um grid does. A tile built so, at commit ``e79a4d8`` with that one
+setting changed, routed with setup +0.7 ps and hold +3.4 ps by the flow's
+timer (33,116 cells, no router violation), against +12.9 ps and +7.1 ps for
+the signed-off tile; it was not taken, and neither its sign-off nor a top on
+it was run.
 
 The tile's own whole run was copied into this build's sign-off folder before
 the top's run reached its levels check, since the top's run looks for it
