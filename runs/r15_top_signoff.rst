@@ -99,10 +99,17 @@ Sign-off
      - fail: M6.W.2 (2,220 markers) and M4.W.3 (120 markers)
      - open: M4.W.3 alone, 178 markers in 630 of the die's 3,150 windows; the
        other 774,916 markers lie in 15 rules that stock blocks break too
-   * - ir, routing, lvs, clocks, sdc, constrained, exceptions, levels, goals,
+   * - lvs
+     - pass
+     - pass, in a second run of IR, routing, LVS, clocks and levels alone with
+       its own output folder, started while the whole run was in its timing
+       audits
+   * - ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
        record
      - not run, or not reached
-     - not reported at landing, after almost four hours
+     - not reported at landing: the whole run was in the shift mode's SS
+       audit, which had run for over three hours, and the second run in its
+       timing sessions
 
 The slack check timed the tiles by their Liberty views, as its note says. Its
 worst path runs from ``u_tile0/xbar_tx_tag[23]`` through six inverters across
