@@ -122,7 +122,7 @@ Stages
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
-     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations; at the top setup is repaired to a 5 ps margin, since sign-off read it 4 ps worse than the flow (run r15)
+     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations; at the top setup is repaired to an 8 ps margin, since sign-off read its worst paths 4.2 to 4.6 ps worse than the flow (runs r15 and r16)
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final/``
@@ -264,6 +264,15 @@ a VDD and VSS pair every 5.4 um) over the whole tile, macros included. The strap
 the SRAMs' M4 supply stripes, to which they connect, and are the tile's supply pins.
 They take about 12% of the M5 tracks, which leaves room for the buses that cross the
 macro row on M5. The pins are placed after the grid, so none lands under a strap.
+One VSS strap, at x 104.18 to 104.50 um, crosses the west edge of
+``g_bank[2].u_sram_high``, whose M4 rails begin at 104.27 um. The grid builder clips
+the 110 vias there to the rails' ends, and their pads leave stubs of M4 that break the
+kit's M4.W.3 width rule (178 markers in the top's sign-off of run r15). The grid stage
+takes out every M4 to M5 via narrower than its strap; the SRAM's rails stay fed by the
+straps that cross them whole. Shifting all the straps 0.144 um east would also have
+cleared every SRAM edge, but the tile built so came out with 12 ps less setup slack and
+a clock tree 35 ps deeper, where the tile with the vias taken out is the same as before
+in timing, cells and views (run r17).
 
 Top floorplan
 -------------
@@ -459,11 +468,18 @@ spare. At run r13 the routed top clocked tiles 2 and 6 some 18 ps too late: thei
 missed setup by 10.4 ps while their inputs kept 25.7 ps. The top's route stage therefore
 trims the tiles' clocks once the layout is extracted (``flow/top_route.tcl``). For each
 tile it takes the worst setup slack of the engine paths that the tile launches and of those
-that it captures, and moves the tile's clock pin where that raises the lesser of the two:
-one level up the tree, onto the net that feeds the buffer driving the pin (about 25 ps
-earlier), or behind one more ``BUFx2`` (about 30 ps later). A tile moves once, and the
-layout is routed incrementally and extracted again after each round. The spine's paths to
-and from the tile shift with it, and the ECO that follows repairs them.
+that it captures, and makes the move of the configuration's list that raises the lesser of
+the two by at least 2 ps, each counted at its listed size. The moves, measured at the tile
+pins of the top of run r16, are: one level up the tree, onto the net that feeds the buffer
+driving the pin (25 ps earlier); that, with a ``BUFx2`` in front of the pin (5 ps later);
+a ``BUFx6f`` in front of the pin (17 ps later); and a ``BUFx2`` in front of it (29 ps
+later). The layout is routed incrementally and extracted again after each of three rounds,
+and a later round judges the earlier moves by their real effect. Run r16, whose trim had
+only the 25 ps and 30 ps steps, left tiles 1 and 5 capturing at +2.7 ps and tiles 2 and 6
+at +2.6 ps; run r17 brought them to +6.6 and +16.6 ps (tiles 1 and 2, by the flow's
+timer). Tiles 0 and 4 stay: their outputs' paths miss by 15 ps before the ECO, which
+repairs them, and the trim counts them as they stand. The spine's paths to and from the
+tile shift with it, and the ECO that follows repairs them.
 
 The SRAM clock buffers of the tile are driven from a second buffer beside their tap, so
 that the wire to the macro does not load the tree net. Before that, seven of the eight

@@ -22,13 +22,15 @@ write_spef $results/route.spef
 
 # Tile clock trim. The tree can place a tile's registers only to within some 20 ps of
 # where they belong, and the routed top moves them by 28 to 45 ps from the estimate. On
-# the extracted parasitics, each tile's clock pin may move one level up the tree, past the
-# buffer that drives it, to be clocked earlier, or behind one more buffer, to be clocked
-# later. A move is made where it raises the lesser of two figures, the worst setup slack of
-# the paths that the tile launches and of those that it captures, by the move's expected
-# size. A tile that moved keeps its new place. Only the engine ports' paths count: they run
-# through a port buffer that repair keeps, so nothing but the clock can mend them, while the
-# ECO after this stage repairs the spine's paths.
+# the extracted parasitics, each tile's clock pin may make one of the moves that the
+# configuration lists: pass the buffer that drives it, to be clocked earlier, put a buffer
+# in front of it, to be clocked later, or both, for a small step. A move is made where it
+# raises the lesser of two figures, the worst setup slack of the paths that the tile
+# launches and of those that it captures, by at least the set threshold, counting each
+# move at its listed size. Only the engine ports' paths count: they run through a port
+# buffer that repair keeps, so nothing but the clock can mend them, while the ECO after
+# this stage repairs the spine's paths. Each round is routed and extracted again, so a
+# later round judges the moves of the earlier ones by their real effect.
 read_sdc [set sdc_$mode]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -60,25 +62,27 @@ proc destroy_wire {net} {
     }
 }
 
-set moved {}
+set trim_count 0
 for {set round 1} {$round <= $tile_trim_rounds} {incr round} {
     set moves {}
     foreach name $tile_instances {
         set launch [worst_tile_slack $name output]
         set capture [worst_tile_slack $name input]
         set now [expr {min($launch, $capture)}]
-        set earlier [expr {min($launch + $tile_trim_pass_gain, $capture - $tile_trim_pass_gain)}]
-        set later [expr {min($launch - $tile_trim_buffer_delay, $capture + $tile_trim_buffer_delay)}]
-        set move none
-        if {$name ni $moved && $earlier > $now && $earlier >= $later} {
-            set move earlier
-        } elseif {$name ni $moved && $later > $now} {
-            set move later
+        set best none
+        set best_figure [expr {$now + $tile_trim_threshold}]
+        foreach {move pass cell delay} $tile_trim_moves {
+            set figure [expr {min($launch - $delay, $capture + $delay)}]
+            if {$figure >= $best_figure} {
+                set best $move
+                set best_figure $figure
+            }
         }
         puts [format "trim round %d: %s launches at %.1f ps, captures at %.1f ps, move %s" \
-            $round $name $launch $capture $move]
-        if {$move ne "none"} {
-            lappend moves $name $move
+            $round $name $launch $capture $best]
+        if {$best ne "none"} {
+            set index [lsearch -exact $tile_trim_moves $best]
+            lappend moves $name {*}[lrange $tile_trim_moves [expr {$index + 1}] [expr {$index + 2}]]
         }
     }
     if {![llength $moves]} {
@@ -92,11 +96,11 @@ for {set round 1} {$round <= $tile_trim_rounds} {incr round} {
         }
     }
     global_route -start_incremental
-    foreach {name move} $moves {
+    foreach {name pass cell} $moves {
         set inst [$block findInst $name]
         set pin [$inst findITerm core_clk]
         set net [$pin getNet]
-        if {$move eq "earlier"} {
+        if {$pass} {
             set driver [pin_driver $net]
             if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
                 puts "trim: $name has no buffer to pass"
@@ -111,14 +115,16 @@ for {set round 1} {$round <= $tile_trim_rounds} {incr round} {
                 odb::dbInst_destroy $driver
                 odb::dbNet_destroy $net
             }
-        } else {
+            set net $upper
+        }
+        if {$cell ne ""} {
             destroy_wire $net
             set box [$pin getBBox]
-            insert_buffer -buffer_cell $tile_trim_buffer -load_pins [list $name/core_clk] \
+            incr trim_count
+            insert_buffer -buffer_cell $cell -load_pins [list $name/core_clk] \
                 -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
-                -buffer_name tile_clock_trim -net_name tile_clock_trim
+                -buffer_name tile_clock_trim_$trim_count -net_name tile_clock_trim_$trim_count
         }
-        lappend moved $name
     }
     set locked [lmap name $locked {$block findInst $name}]
     set locked [lsearch -all -inline -not -exact $locked NULL]

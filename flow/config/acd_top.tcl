@@ -107,19 +107,26 @@ set slew_margin 10
 # M7 have few pins and vias to reach, and over the tiles they carry the spine's buses.
 set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
 
-# tile clock trim after routing: rounds, what passing a buffer gains (ps), and the buffer
-# that delays a tile's clock pin with its delay there (ps), as run r14 measured them
-set tile_trim_rounds 2
-set tile_trim_pass_gain 25
-set tile_trim_buffer BUFx2_ASAP7_75t_R
-set tile_trim_buffer_delay 30
+# tile clock trim after routing: rounds, the least gain that a move must bring (ps), and
+# the moves: name, whether the pin passes the buffer that drives it, the buffer put in
+# front of it, and the move's effect on the tile's clock (ps, later positive). The sizes
+# are those measured at two tile pins of the top of run r16 with the placement's
+# parasitics; passing a buffer and then buffering the pin again gives the small steps.
+set tile_trim_rounds 3
+set tile_trim_threshold 2
+set tile_trim_moves {
+    earlier      1 {}                  -25
+    later_small  1 BUFx2_ASAP7_75t_R     5
+    later        0 BUFx6f_ASAP7_75t_L   17
+    later_large  0 BUFx2_ASAP7_75t_R    29
+}
 
 # detailed routing, ECO (ps) and fill
 set route_iterations 64
 set eco_reach 200
-# The ECO repairs setup to this margin (ps): sign-off read the top's worst setup path 4 ps
-# worse than the flow did (run r15).
-set eco_setup_margin 5
+# The ECO repairs setup to this margin (ps): sign-off read the top's worst setup paths
+# 4.2 to 4.6 ps worse than the flow did (runs r15 and r16).
+set eco_setup_margin 8
 # The router stops after this long and the stages after it go on from its best result (s).
 set route_time_limit 2700
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
