@@ -1976,12 +1976,18 @@ module acd_tb;
   endtask
 
   // Each tile takes two jobs with its consumers held, which fill all of its 32 segments, so the
-  // next round starts again from segment 0. The first job ends in segment 29 or 30 and the
-  // second in segment 31, at positions of both unit parities.
+  // next round starts again from segment 0. In rounds 0 to 3 the first job ends in segment 29
+  // or 30 and the second in segment 31, at positions of both unit parities. In rounds 4 to 7
+  // the first job of tile t ends in segment (4 t + round) mod 31, which covers segments 0 to 30,
+  // and its TLAST byte count differs from that of the second job, whose TLAST is written before
+  // the first job is read. Odd rounds give the second job, and with it segment 31, the even
+  // chain id.
   task automatic fill_tiles(int round);
     int first_ends [4];
     int ends [16];
+    int first_segments [NUM_TILES];
     int second_segments;
+    int first_bytes;
     int length;
     int waited;
     bit busy;
@@ -1992,15 +1998,22 @@ module acd_tb;
       engine[n].ready_low = 1;
     end
     for (int t = 0; t < NUM_TILES; t++) begin
-      second_segments = 1 + (t + round) % 2;
-      length = 32 * (SEGMENTS - second_segments - 1) + first_ends[(t + round) % 4] + 1;
-      jobs.push_back(new_job(2 * t, 1, t, (t + 1 + round % 7) % NUM_TILES, -1, -1, length, 32));
+      if (round < 4) begin
+        first_segments[t] = SEGMENTS - 1 - (t + round) % 2;
+        first_bytes = 32;
+      end else begin
+        first_segments[t] = 1 + (4 * t + round) % (SEGMENTS - 1);
+        first_bytes = 1 + (5 * t + round + 7) % 31;
+      end
+      length = 32 * (first_segments[t] - 1) + first_ends[(t + round) % 4] + 1;
+      jobs.push_back(new_job(2 * t + round % 2, 1, t, (t + 1 + round % 7) % NUM_TILES, -1, -1, length,
+                             first_bytes));
     end
     for (int t = 0; t < NUM_TILES; t++) begin
-      second_segments = 1 + (t + round) % 2;
+      second_segments = SEGMENTS - first_segments[t];
       length = 32 * (second_segments - 1) + ends[(2 * round + t) % 16] + 1;
-      jobs.push_back(new_job(2 * t + 1, 1, t, (t + 1 + (round + 3) % 7) % NUM_TILES, -1, -1, length,
-                             (round + t) % 3 == 0 ? 32 : 1 + (5 * t + round) % 31));
+      jobs.push_back(new_job(2 * t + 1 - round % 2, 1, t, (t + 1 + (round + 3) % 7) % NUM_TILES, -1, -1,
+                             length, (round + t) % 3 == 0 ? 32 : 1 + (5 * t + round) % 31));
     end
     foreach (jobs[i]) begin
       post(jobs[i]);
@@ -2030,7 +2043,7 @@ module acd_tb;
     chain_job first;
     chain_job second;
     engines_defaults();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       fill_tiles(round);
     end
 
