@@ -1574,6 +1574,8 @@ module acd_tb;
     logic [RING_BITS-1:0] value;
     chain_job jobs [$];
     chain_job job;
+    longint beats_before [NUM_TILES];
+    longint beats;
     int status;
     bit answered;
     engines_defaults();
@@ -1665,6 +1667,8 @@ module acd_tb;
     while (!jobs[0].hop_done[0] || engine[2].has_work()) begin
       cycles(1);
     end
+    beats_before[2] = engine[2].beats_in;
+    beats_before[5] = engine[5].beats_in;
     job = new_job(10, 1, 2, 5, -1, -1, 5, 32);
     job.preloaded = 1;
     job.prepare();
@@ -1676,8 +1680,10 @@ module acd_tb;
     engine[5].add(job, 0);
     jobs.push_back(job);
     cycles(100);
-    if (engine[2].head().next > 2) fail($sformatf("tile 2 took %0d beats of chain 10 after its hop ended", engine[2].head().next));
-    if (engine[5].head().next > 2) fail($sformatf("tile 5 took %0d beats of chain 11, which it only consumes", engine[5].head().next));
+    beats = engine[2].beats_in - beats_before[2];
+    if (beats > 2) fail($sformatf("tile 2 took %0d beats of chain 10 after its hop ended", beats));
+    beats = engine[5].beats_in - beats_before[5];
+    if (beats > 2) fail($sformatf("tile 5 took %0d beats of chain 11, which it only consumes", beats));
     ring_read(tile_node(2), REG_STATUS, data);
     if (data !== 16'h0001) fail($sformatf("tile 2 STATUS %04h with a beat held after its hop ended", data));
     ring_read(tile_node(5), REG_STATUS, data);
@@ -1693,6 +1699,54 @@ module acd_tb;
     ring_expect(1, tile_node(2), REG_STATUS, 16'h0001, RING_STATUS_OK, 16'h0001);
     ring_expect(1, tile_node(5), REG_STATUS, 16'h0001, RING_STATUS_OK, 16'h0001);
     ring_expect(0, tile_node(2), REG_STATUS, '0, RING_STATUS_OK, 16'h0000);
+
+    // every chain id held after its own TLAST
+    // Each engine has one chain of a pass, so that a beat taken for one id cannot wait
+    // behind the held beats of another id at the same port.
+    for (int pass = 0; pass < 2; pass++) begin
+      jobs.delete();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        engine[t].ready_low = 1;
+        job = new_job(NUM_TILES * pass + t, 1, t, (t + 1 + pass) % NUM_TILES, -1, -1, 6, 32);
+        post(job);
+        jobs.push_back(job);
+      end
+      for (int t = 0; t < NUM_TILES; t++) begin
+        while (jobs[t].emit_end_cycle[0] < 0) begin
+          cycles(1);
+        end
+      end
+      for (int t = 0; t < NUM_TILES; t++) begin
+        job = new_job(NUM_TILES * pass + t, 1, t, (t + 3 + pass) % NUM_TILES, -1, -1, 5, 1 + 4 * t);
+        job.preloaded = 1;
+        job.prepare();
+        beats_before[t] = engine[t].beats_in;
+        engine[t].add(job, 0);
+        jobs.push_back(job);
+      end
+      cycles(100);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        beats = engine[t].beats_in - beats_before[t];
+        if (beats > 2) begin
+          fail($sformatf("tile %0d took %0d beats of chain %0d after its hop's TLAST", t, beats, jobs[t].chain));
+        end
+        engine[t].ready_low = 0;
+      end
+      for (int t = 0; t < NUM_TILES; t++) begin
+        while (model.active[jobs[t].chain] != null) begin
+          cycles(1);
+        end
+      end
+      for (int t = 0; t < NUM_TILES; t++) begin
+        post(jobs[NUM_TILES + t]);
+      end
+      wait_idle(5000);
+    end
+    for (int t = 0; t < NUM_TILES; t++) begin
+      ring_read(tile_node(t), REG_STATUS, data);
+      if (data !== 16'h0001) fail($sformatf("tile %0d STATUS %04h with beats held after their TLAST", t, data));
+      ring_expect(1, tile_node(t), REG_STATUS, 16'h0001, RING_STATUS_OK, 16'h0001);
+    end
 
     // segments held while the consumer stalls
     job = new_job(3, 1, 0, 3, -1, -1, 320, 32);
