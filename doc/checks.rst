@@ -287,3 +287,43 @@ survivor and found no legal input that shows it:
        defines changes.
 
 These stay as survivors, and the design was not changed to remove them.
+
+The draw on the tile left three more survivors. Each shows at the ports under
+legal input, so the bench now kills each of them, and the design was not
+changed. The draw mutates one entry or one chain id, so each mutant was
+written by hand into a copy of its RTL file once for every entry (0 to 31) or
+chain id (0 to 15) and for all of them at once. Every copy fails the run
+named below, except entry 0 of the chain compare, which passes that run and
+fails eleven others. The real RTL passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Mutant
+     - Run that kills it
+     - First failure on the mutated copy
+   * - ``acd_segment_table``, bit 0 of an entry's chain stuck high in the
+       lookup compare
+     - ``+test=deadlock``
+     - With entry 31 mutated, ``port 1, chain 15 ... hop 0 beat 20: byte 0
+       98 (expected 5d)``. In the fill rounds segment 31 held only odd chains.
+       Odd rounds now give it an even chain, and the mutated entry then
+       answers reads of the odd id beside it.
+   * - ``acd_ingress``, ``store & beat_end`` stuck low in ``taken_set``
+     - ``+test=registers``
+     - ``tile 2 took 5 beats of chain 10 after its hop ended``, and with one
+       chain id mutated ``tile N took 5 beats of chain C after its hop's
+       TLAST``. Only chain 10 was tried before, and there the run ended on a
+       null handle in the testbench rather than a failed check. Every chain
+       id is now held after its own TLAST.
+   * - ``acd_segment_table``, the close compare of the ``keep_q`` update
+       inverted
+     - ``+test=deadlock``
+     - With entry 20 mutated, ``port 1, chain 8 ... beat 642: tkeep 01ffffff
+       (expected 00000001)``. The mutated entry takes the byte count of every
+       hop that closes in another segment instead of its own. The fill
+       rounds now end a hop in every segment, with a byte count unlike that
+       of the other hop of its tile.
+
+The twelve runs took 17.8 s before these tests and 20.9 s with them.
