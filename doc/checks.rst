@@ -327,3 +327,7 @@ fails eleven others. The real RTL passes all twelve runs.
        of the other hop of its tile.
 
 The twelve runs took 17.8 s before these tests and 20.9 s with them.
+
+With these tests in, the sign-off command's mutant check on the tile, run
+alone at commit ``cd5a016`` (run r17), caught 30 of 30 mutants over all
+modules and 20 of 20 in control logic.

@@ -250,3 +250,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0 short of tracks
      - 0 by the router
      - 13,320
+   * - `r17_strap_vias_fine_trim <r17_strap_vias_fine_trim.rst>`__
+     - 92306d4
+     - acd_tile
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +12.9 (sign-off +21.5)
+     - 0
+     - +7.1 (sign-off +9.3)
+     - 12 edges short of tracks at global route
+     - 0 by the router, sign-off DRC passed
+     - 5,929
+   * - `r17_strap_vias_fine_trim <r17_strap_vias_fine_trim.rst>`__
+     - 92306d4
+     - acd_top
+     - GDS and whole sign-off
+     - +1.1 (sign-off +2.5)
+     - 0
+     - +7.8 (sign-off +4.4)
+     - 0 short of tracks
+     - 0 by the router, sign-off DRC passed
+     - 13,321
