@@ -89,9 +89,9 @@ State of the views
 ------------------
 
 The tile's views come from a signed-off layout. The top's come from a layout
-with no router violation that is not signed off: sign-off's timing of it
-misses setup at SS by about 1 ps on four endpoints, and in each tile the via
-pads of one supply strap that straddles an SRAM's west edge break the M4
-width rule. ``signoff/pending`` lists
-every open item and the README's table gives the figures and the run behind
-each.
+with no router violation whose sign-off meets setup at SS by 2.5 ps and hold
+at FF by 4.4 ps, and whose DRC and LVS pass. Its whole sign-off had not ended at landing: the
+timing audits and the IR, routing, clocks and levels checks had not reported.
+``signoff/pending``
+lists every open item and the README's table gives the figures and the run
+behind each.

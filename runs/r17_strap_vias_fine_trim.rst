@@ -113,19 +113,62 @@ Whole sign-off of the top
 -------------------------
 
 The top's whole sign-off ran at commit ``cd5a016`` with twelve cores and
-``--record``. After 83 minutes it had passed every check that reads the
-layout but four: lock, size, structure, design, bench, coverage, equiv, rtl,
-crossings, gatesim, placement, mutants (28 of 30 and 19 of 20, the three
-known survivors), LVS, DRC, power, parasitics, electrical, slack and
-corners::
+``--record``. After 83 minutes it had passed lock, size, structure, design,
+bench, coverage, equiv, rtl, crossings, gatesim, placement, mutants (28 of 30
+and 19 of 20, the three known survivors), LVS, DRC, power, parasitics,
+electrical, slack and corners::
 
     PASS  lvs          7 of 7 items passed, 1805 s
     PASS  drc          3 of 3 items passed, 3603 s
             note: the deck ran on 630 of the die's 3150 windows; --seed draws others
     PASS  slack        36 of 36 items passed, 4964 s
 
-DRC no longer flags M4.W.3. Its timing audit of the shift mode at SS then ran
-on one core for over an hour.
+DRC no longer flags M4.W.3. Its timing audits then ran on one core each: the
+shift mode's at SS took 107 minutes (16:57 to 18:44 by the folder's clock),
+and the functional mode's had run 86 minutes at landing. The IR, routing,
+clocks, levels, goals and record checks report after them and had not
+reported. A second run of the grid, macros, IR, routing, clocks and levels checks
+alone, with an output folder of its own, had passed::
+
+    PASS  grid         7 of 7 items passed, 1871 s
+    PASS  macros       7 of 7 items passed, 2516 s
+
+and its IR, routing, clocks and levels checks had not reported at landing.
+
+Own checks
+----------
+
+``make -k checks`` on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r17
+   * - Scan shift
+     - pass, every chain of both levels
+   * - Four-state reset
+     - pass at both levels, RTL and netlist
+   * - Vt mix
+     - pass, no SLVT; top 59,679 RVT and 30,529 LVT
+   * - Equivalence
+     - pass, synthesized and last netlists of both levels
+   * - Utilization
+     - fails: tile 37.7% against 62%; channels 10.4 um pass
+   * - Clock skew at SS
+     - fails: tile 31.3 ps, top 66.2 ps, 87.4 ps across the hierarchy
+       (r15: 78.2 ps), against the flow's 30 ps
+   * - Flat timing
+     - fails: setup -13.9 ps at SS (TNS -398.9 ps), hold +8.1 ps at FF
+       (r15: -8.6 ps and +8.1 ps)
+
+The tiles' registers lie 26.2 ps after the top's own at SS by the clock
+report (about 20 ps at r15), and flat timing counts the top's input budgets
+from the mean of all registers, here 14 ps after the top's own. The inputs
+captured at the top (``desc_data[10]`` to ``u_chain_table.desc_repeated``, ``byp_in`` to the
+bypass's first stage) lose that much against sign-off, which counts from the
+top's own registers. The engine inputs of tiles 0, 1, 4 and 5 follow. All
+three misses stay in the pending list.
 
 .. image:: pictures/r17_acd_top_final.png
    :width: 100%
