@@ -263,7 +263,7 @@ row says sign-off. Overflow counts congested global-route edges.
    * - `r17_strap_vias_fine_trim <r17_strap_vias_fine_trim.rst>`__
      - 92306d4
      - acd_top
-     - GDS and whole sign-off
+     - GDS and whole sign-off, SIGNOFF PASS
      - +1.1 (sign-off +2.5)
      - 0
      - +7.8 (sign-off +4.4)

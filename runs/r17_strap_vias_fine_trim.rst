@@ -113,27 +113,30 @@ Whole sign-off of the top
 -------------------------
 
 The top's whole sign-off ran at commit ``cd5a016`` with twelve cores and
-``--record``. After 83 minutes it had passed lock, size, structure, design,
-bench, coverage, equiv, rtl, crossings, gatesim, placement, mutants (28 of 30
-and 19 of 20, the three known survivors), LVS, DRC, power, parasitics,
-electrical, slack and corners::
+``--record``, and ended after 5 hours 25 minutes::
 
+    PASS  mutants      2 of 2 items passed, 935 s
     PASS  lvs          7 of 7 items passed, 1805 s
     PASS  drc          3 of 3 items passed, 3603 s
             note: the deck ran on 630 of the die's 3150 windows; --seed draws others
     PASS  slack        36 of 36 items passed, 4964 s
+    PASS  exceptions   3 of 3 items passed, 17772 s
+    PASS  constrained  19 of 19 items passed, 17774 s
+    PASS  sdc          21 of 21 items passed, 17778 s
+    PASS  ir           2 of 2 items passed, 19312 s
+    PASS  routing      6 of 6 items passed, 19505 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS acd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-DRC no longer flags M4.W.3. Its timing audits then ran on one core each: the
-shift mode's at SS took 107 minutes (16:57 to 18:44 by the folder's clock),
-and the functional mode's had run 86 minutes at landing. The IR, routing,
-clocks, levels, goals and record checks report after them and had not
-reported. A second run of the grid, macros, IR, routing, clocks and levels checks
-alone, with an output folder of its own, had passed::
-
-    PASS  grid         7 of 7 items passed, 1871 s
-    PASS  macros       7 of 7 items passed, 2516 s
-
-and its IR, routing, clocks and levels checks had not reported at landing.
+DRC no longer flags M4.W.3. The mutant draw left the three survivors that the
+checks document explains (28 of 30 and 19 of 20 caught). IR drop is 1.24% on
+VDD and 1.26% on VSS against 2.2%, and power is 722.7 mW on the workload run
+at TT. Most of the time went into the timing audits, which ran one after the
+other on one core: the shift mode's at SS took 107 minutes and the functional
+mode's about 110. A second run of the grid, macros, IR, routing, clocks and
+levels checks alone, started while the audits ran, passed grid and macros and
+was stopped once the whole run had reached IR. The figures of the whole run
+are in ``runs/signoff.csv``.
 
 Own checks
 ----------
