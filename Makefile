@@ -190,13 +190,22 @@ $(eval $(call gds_rule,acd_top))
 
 $(BUILD)/acd_top/final/acd_top.gds: $(BUILD)/acd_tile/final/acd_tile.gds $(BUILD)/acd_tile/views/acd_tile.lef
 
+# One session a corner: the fast corner's hold first, then the slow corner's session,
+# which writes the mode's metrics.
+REPORT_SETUP_CORNER := ss
+REPORT_HOLD_CORNERS := ff
+
 # $(1) level, $(2) design, $(3) mode
 define final_report
 $(BUILD)/$(2)/reports/final_$(3)_metrics.txt: $(BUILD)/$(2)/stamps/final_report_$(3).sum
 	@mkdir -p $(BUILD)/$(2)/reports
-	DESIGN=$(2) RESULTS=$(BUILD)/$(2) INPUT=$(BUILD)/$(2)/final.odb MODE=$(3) \
-	  $(LAYOUT) flow/report_final.tcl > $(BUILD)/$(2)/logs/report_final_$(3).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(2)/logs/report_final_$(3).log; exit 1; }
+	@rm -f $$@ $(foreach corner,$(REPORT_HOLD_CORNERS),$(BUILD)/$(2)/reports/final_$(3)_$(corner)_metrics.txt)
+	@set -e; for corner in $(REPORT_HOLD_CORNERS) $(REPORT_SETUP_CORNER); do \
+	  DESIGN=$(2) RESULTS=$(BUILD)/$(2) INPUT=$(BUILD)/$(2)/final.odb MODE=$(3) CORNERS=$$$$corner \
+	  SETUP_CORNER=$(REPORT_SETUP_CORNER) HOLD_CORNERS="$(REPORT_HOLD_CORNERS)" \
+	    $(LAYOUT) flow/report_final.tcl > $(BUILD)/$(2)/logs/report_final_$(3)_$$$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(2)/logs/report_final_$(3)_$$$$corner.log; exit 1; }; \
+	done
 	@echo "$(2) routed, $(3) mode:"; cat $$@
 
 $(BUILD)/$(2)/stamps/final_report_$(3).sum: $(BUILD)/$(2)/final.odb flow/report_final.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$(2)) FORCE

@@ -147,18 +147,17 @@ flat-timing:
 	  echo "flat-timing: FAIL, it needs the routed netlists and parasitics of both levels, and these are missing:"; \
 	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
 	@mkdir -p $(CHECKS_DIR)/flat-timing
-	@set -e; failed=0; for mode in func shift; do \
-	  start=$$(date +%s); rm -f $(CHECKS_DIR)/flat-timing/$$mode.txt; \
-	  CORNERS="$(CHECK_CORNERS)" MODE=$$mode RESULTS=$(CHECKS_DIR)/flat-timing \
+	@set -e; failed=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  start=$$(date +%s); rm -f $(CHECKS_DIR)/flat-timing/$${mode}_$$corner.txt; \
+	  CORNER=$$corner SLOW_CORNER=$(firstword $(CHECK_CORNERS)) MODE=$$mode RESULTS=$(CHECKS_DIR)/flat-timing \
 	  BLOCK_NETLIST=$(call final_netlist,acd_tile) TOP_NETLIST=$(call final_netlist,acd_top) \
-	  TOP_SPEF="$(foreach corner,$(CHECK_CORNERS),$(corner)=$(call final_spef,acd_top,$(corner)))" \
-	  BLOCK_SPEF="$(foreach corner,$(CHECK_CORNERS),$(corner)=$(call final_spef,acd_tile,$(corner)))" \
+	  TOP_SPEF=$(BUILD)/acd_top/final/acd_top_$$corner.spef BLOCK_SPEF=$(BUILD)/acd_tile/final/acd_tile_$$corner.spef \
 	  BLOCK_INSTANCES="$(TILE_INSTANCES)" \
-	    $(CHECK_LAYOUT) checks/flat_timing.tcl > $(CHECKS_DIR)/flat-timing/$$mode.log 2>&1 || failed=1; \
-	  if [ ! -s $(CHECKS_DIR)/flat-timing/$$mode.txt ]; then tail -20 $(CHECKS_DIR)/flat-timing/$$mode.log; failed=1; \
-	  else cat $(CHECKS_DIR)/flat-timing/$$mode.txt; grep '^Found' $(CHECKS_DIR)/flat-timing/$${mode}_annotation.rpt || true; fi; \
-	  echo "flat-timing $$mode: $$(( $$(date +%s) - start )) s"; \
-	done; \
+	    $(CHECK_LAYOUT) checks/flat_timing.tcl > $(CHECKS_DIR)/flat-timing/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  if [ ! -s $(CHECKS_DIR)/flat-timing/$${mode}_$$corner.txt ]; then tail -20 $(CHECKS_DIR)/flat-timing/$${mode}_$$corner.log; failed=1; \
+	  else cat $(CHECKS_DIR)/flat-timing/$${mode}_$$corner.txt; grep '^Found' $(CHECKS_DIR)/flat-timing/$${mode}_$${corner}_annotation.rpt || true; fi; \
+	  echo "flat-timing $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
+	done; done; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: pass"; else echo "flat-timing: FAIL"; exit 1; fi
 
 # --- utilization and channels between tiles

@@ -1,30 +1,71 @@
-# Timing, design rules, clocks and utilization of the routed level, in one mode
+# Timing, design rules, clocks and utilization of the routed level, in one mode and one
+# corner. Each corner has a session of its own, as in sign-off: with several loaded, the
+# parasitics and clock latencies of one leak into the other's figures, and the fast
+# corner's hold read some 3 ps better at the top than sign-off's. The session of the
+# slow corner writes the metrics, with hold the worse of its own and of the fast
+# corner's session, which runs first.
 
 set parasitics {read_parasitics}
 proc read_parasitics {} {
-    foreach corner $::corners {
-        read_spef -corner $corner $::results/final/${::design}_$corner.spef
-    }
+    read_spef -corner $::corners $::results/final/${::design}_$::corners.spef
 }
 source flow/setup.tcl
 file mkdir $results/reports
 
-set setup_corner [lindex $corners 0]
-set hold_corner [lindex $corners end]
+if {[llength $corners] != 1} {
+    error "report_final.tcl reads one corner a session, not '$corners'"
+}
+set corner $corners
+set hold_prefix $results/reports/final_${mode}_$corner
 set prefix $results/reports/final_$mode
+if {$corner ne $::env(SETUP_CORNER)} {
+    # a hold corner: its paths and figures alone
+    report_checks -path_delay min -group_path_count 10 -digits 1 > ${hold_prefix}_hold.rpt
+    report_checks -path_delay min -group_path_count 500 -format end > ${hold_prefix}_hold_ends.rpt
+    report_clock_skew -hold > ${hold_prefix}_clock_skew.rpt
+    set metrics [open ${hold_prefix}_metrics.txt w]
+    foreach {name value} [list \
+        hold_wns_ps [format %.1f [worst_slack -min]] \
+        hold_tns_ps [format %.1f [total_negative_slack -min]] \
+        hold_violations [sta::endpoint_violation_count min]] {
+        puts $metrics "$name $value"
+        puts "$name $value"
+    }
+    close $metrics
+    exit
+}
+
 check_setup -verbose > ${prefix}_check_setup.rpt
-report_checks -path_delay max -corner $setup_corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > ${prefix}_setup.rpt
-report_checks -path_delay max -corner $setup_corner -group_path_count 500 -format end > ${prefix}_setup_ends.rpt
-report_checks -path_delay min -corner $hold_corner -group_path_count 10 -digits 1 > ${prefix}_hold.rpt
-report_checks -path_delay min -corner $hold_corner -group_path_count 500 -format end > ${prefix}_hold_ends.rpt
+report_checks -path_delay max -group_path_count 500 -format end > ${prefix}_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > ${hold_prefix}_hold.rpt
+report_checks -path_delay min -group_path_count 500 -format end > ${hold_prefix}_hold_ends.rpt
 with_scan_enable_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
     set slew_violations [sta::max_slew_violation_count]
 }
-report_clock_skew -corner $setup_corner > ${prefix}_clock_skew.rpt
-report_clock_skew -hold -corner $hold_corner >> ${prefix}_clock_skew.rpt
+report_clock_skew > ${prefix}_clock_skew.rpt
+report_clock_skew -hold > ${hold_prefix}_clock_skew.rpt
 write_sdc $results/final/$design.$mode.sdc
+
+# hold: the worse of this corner and each hold corner's own session
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+set hold_violations [sta::endpoint_violation_count min]
+foreach other $::env(HOLD_CORNERS) {
+    set file [open $results/reports/final_${mode}_${other}_metrics.txt]
+    set values [dict create {*}[read $file]]
+    close $file
+    foreach key {hold_wns_ps hold_tns_ps hold_violations} {
+        if {![dict exists $values $key]} {
+            error "final_${mode}_${other}_metrics.txt has no $key"
+        }
+    }
+    set hold_wns [expr {min($hold_wns, [dict get $values hold_wns_ps])}]
+    set hold_tns [expr {min($hold_tns, [dict get $values hold_tns_ps])}]
+    set hold_violations [expr {max($hold_violations, [dict get $values hold_violations])}]
+}
 
 # Endpoints that check_setup lists as unconstrained
 proc unconstrained {report} {
@@ -123,15 +164,15 @@ foreach net [$block getNets] {
 }
 
 # clock latency at the registers, at the setup corner
-set latencies [dict values [dict get [::clock_arrival::sinks core_clk] $setup_corner]]
+set latencies [dict values [dict get [::clock_arrival::sinks core_clk] $corner]]
 set metrics [open ${prefix}_metrics.txt w]
 foreach {name value} [list \
     setup_wns_ps [format %.1f [worst_slack -max]] \
     setup_tns_ps [format %.1f [total_negative_slack -max]] \
     setup_violations [sta::endpoint_violation_count max] \
-    hold_wns_ps [format %.1f [worst_slack -min]] \
-    hold_tns_ps [format %.1f [total_negative_slack -min]] \
-    hold_violations [sta::endpoint_violation_count min] \
+    hold_wns_ps [format %.1f $hold_wns] \
+    hold_tns_ps [format %.1f $hold_tns] \
+    hold_violations $hold_violations \
     slew_violations $slew_violations \
     unconstrained_endpoints [unconstrained ${prefix}_check_setup.rpt] \
     illegal_macros $illegal \
