@@ -198,8 +198,10 @@ scan inputs were tied, the stitched top failed at those pins.
 Results
 -------
 
-The last run read the routed tile and the routed top, with ``XBAR_FIFO_DEPTH`` at 10.
-The four-state runs and the first equivalence runs read the synthesized netlists.
+The last run of the whole set read the routed layouts of run r17 (commit ``92306d4``),
+with the checks of commit ``62aaa9f``, and took 1 min 41 s on 8 threads
+(``make -k checks``). Each check's netlist is the routed one, except the four-state
+runs, which read the RTL and the synthesized netlists, and the first equivalence runs.
 
 .. list-table::
    :header-rows: 1
@@ -209,34 +211,34 @@ The four-state runs and the first equivalence runs read the synthesized netlists
      - ``acd_tile`` (routed)
      - ``acd_top`` (routed)
    * - scan shift
-     - pass, 8 chains of 1,206 or 1,207 and one of 72, 2 s
-     - pass, 16 chains of 5,631 to 5,636 and one of 649, 15 s
+     - pass, 8 chains of 1,206 or 1,207 flops and one of 72, 1 s
+     - pass, 16 chains of 5,631 to 5,636 flops and one of 649, 10 s
    * - values after reset, RTL and netlist
-     - fail, ``eng_m_tlast`` unknown, under 1 s each
-     - fail, ``engN_m_tlast`` unknown, 1 s each
+     - pass, under 1 s each
+     - pass, under 1 s each
    * - Vt mix (logic instances)
-     - pass, 27,924 RVT and 4,241 LVT, no SLVT
-     - pass, 92,051 RVT and 55,129 LVT, no SLVT, and 315,443 RVT and 89,057 LVT
+     - pass, 30,707 RVT and 3,198 LVT, no SLVT
+     - pass, 59,679 RVT and 30,529 LVT, no SLVT, and 305,335 RVT and 56,113 LVT
        with the eight tiles
    * - clock trees, ``core_clk``
-     - fail, insertion 335 to 419 ps and skew 84.3 ps at SS, 202 to 239 ps and
-       36.9 ps at FF
-     - fail, insertion 851 to 959 ps and skew 107.4 ps at SS, 564 to 634 ps and
-       70.1 ps at FF. Across the hierarchy 132.6 ps at SS and 96.5 ps at FF,
-       with the tiles' registers 34.3 ps (SS) and 31.7 ps (FF) earlier on
-       average than the top's
+     - fail, insertion 293.9 to 325.2 ps and skew 31.3 ps at SS, 177.8 to
+       213.7 ps and 35.9 ps at FF
+     - fail, insertion 672.4 to 738.6 ps and skew 66.2 ps at SS, 431.1 to
+       486.4 ps and 55.2 ps at FF. Across the hierarchy 87.4 ps at SS and
+       64.0 ps at FF, with the tiles' registers 26.2 ps (SS) and 14.3 ps (FF)
+       later on average than the top's
    * - utilization and channels
-     - fail, 37.1% against 62%
-     - pass, six channels of 10.368 um (utilization 26.4%)
+     - fail, 37.7% against 62%
+     - pass, six channels of 10.368 um (utilization 18.0%)
    * - equivalence, synthesized netlist
-     - pass, 6 s
-     - pass, 32 s
-   * - equivalence, routed netlist
+     - pass, 4 s
      - pass, 8 s
-     - pass, 15 s
+   * - equivalence, routed netlist
+     - pass, 4 s
+     - pass, 10 s
 
-Flat timing of both levels together failed. It took 40 s in the functional mode and
-34 s in the shift mode.
+Flat timing of both levels together failed on setup in the functional mode. Each
+mode and corner took 11 to 14 s.
 
 .. list-table::
    :header-rows: 1
@@ -246,27 +248,35 @@ Flat timing of both levels together failed. It took 40 s in the functional mode 
      - Hold at SS
      - Hold at FF
    * - functional
-     - -1,872.1 ps, -3,863 ns
-     - -52.4 ps
-     - -67.8 ps
+     - -12.6 ps, -251.4 ps
+     - +31.2 ps
+     - +8.1 ps
    * - shift
-     - +856.7 ps, 0
-     - -52.4 ps
-     - -67.8 ps
+     - +1,795.4 ps, 0
+     - +31.2 ps
+     - +6.2 ps
 
-The worst setup paths lead from the crossbar's capture registers to its output
-registers. The worst hold paths cross the level boundary, from the transmit registers
-of tile 2 to the crossbar's capture registers, which only the flat run sees.
+Every failing path starts at an input port: ``desc_data`` into the chain table's
+``desc_repeated`` register, the engine inputs of tiles 0, 1, 4 and 5 into their
+ingress slices, and ``byp_in`` into the bypass bus's first stage. The budgets of the
+top's ports count from the mean clock arrival of the registers, and flat timing sees
+the tiles' registers among them, whose mean arrival lies 26.2 ps after the top's own
+at SS. The reference then falls 14.6 ps later than in the top's sign-off, which sees
+the tiles through their timing models and counts from the top's own registers, and
+which read +2.5 ps on the same layout. The cause is in the tiles' engine input paths:
+hold repair left up to 280 ps of delay cells on them at SS (see the record of run
+r17), so the top clocks the tiles late to meet their engine inputs.
 
-Without the equivalence runs the set takes about three minutes, most of it the flat
-timing and the top's scan shift.
+Before commit ``62aaa9f`` the slow and the fast corner shared one session. That run
+read setup at SS -13.9 ps with a total of -398.9 ps, and hold at FF in the shift mode
++8.1 ps, 1.9 ps better than the run with a session for each corner.
 
 Surviving mutants
 -----------------
 
 The sign-off command's mutant draw on the top (commit 7bd2ba8) caught 28 of 30
-mutants over all modules and 19 of 20 in control logic. We looked at each
-survivor and found no legal input that shows it:
+mutants over all modules and 19 of 20 in control logic. No legal input shows
+any of the three survivors:
 
 .. list-table::
    :header-rows: 1
