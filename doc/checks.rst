@@ -275,8 +275,8 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant draw on the top (commit 7bd2ba8) caught 28 of 30
-mutants over all modules and 19 of 20 in control logic. No legal input shows
-any of the three survivors:
+mutants over all modules and 19 of 20 in control logic. We looked at each
+survivor and found no legal input that shows it:
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ Tile port budgets
 
 The tile's budgets follow from the top's. On the engine edge, a top port meets its tile
 pin across the 5.4 um margin between die edge and tile, through one buffer in the rows of
-that margin. The buffer, its wires and the port's load are allowed 20 ps, so the tile
+that margin. We allow 20 ps for the buffer, its wires and the port's load, so the tile
 sees 370 ps outside and keeps 474 ps of the 844 ps cycle (870 ps less 26 ps of
 uncertainty) for its own logic.
 
@@ -181,7 +181,7 @@ Every signal on the spine edge is registered on its driving side, and crosses th
 in one cycle. The longest of these routes, from tile 0 or tile 3 to the crossbar at the
 centre, runs about 300 um across and 30 um up. With the top's launching or capturing
 register, about 0.6 ps per um of buffered wire on M6 and M7, and the top's own
-uncertainty, that takes about 330 ps. The top gets 520 ps, 60% of the period, which
+uncertainty, that takes about 330 ps. We give the top 520 ps, 60% of the period, which
 leaves the tile 324 ps for a register next to its pins and the short wire to them.
 
 .. list-table::
@@ -234,7 +234,7 @@ not the cell area, sets the size. A channel cannot take cells either, because a 
 would have to reach round the row through a strip, so the flow puts a soft placement
 blockage over each channel.
 
-The size was chosen from global routes after the clock tree and repair, with a quarter of
+We chose the size from global routes after the clock tree and repair, with a quarter of
 the M2 to M5 tracks held back for the router, and from detailed routes of the candidates:
 
 .. list-table::
@@ -306,7 +306,7 @@ die edge and its spine edge on the spine. The widths and heights follow from the
 The spine is sized by its wiring. At a spine of 49.68 um (a die of 2.69 : 1) the trial
 global route left 7,390 congested gcell edges, mostly on M4 and M6 at the tiles' spine
 edges, where each tile brings 745 pins. At 56.16 um (2.63 : 1) it left 2, and at 60.48 um
-none, so the spine is 60.48 um. These trials were made with the first, smaller tile.
+none, so we took 60.48 um. These trials were made with the first, smaller tile.
 
 Each engine port sits straight over its tile's pin on the die edge. A BUFx3 joins the
 two, in the 14 rows that the edge margin leaves outside the tile's halo. These buffers are

@@ -63,7 +63,7 @@ Emerging High-Performance Drive* (USENIX ATC 2019), section 3.6. There, the
 issuing side holds a credit register for each application FIFO, issues a
 request of size C while the register is above zero and decrements it, and the
 receiving side releases one credit whenever the FIFO's free space exceeds C.
-C is 64 bytes (one unit), with a receive FIFO of ``XBAR_FIFO_DEPTH`` (D)
+We use C = 64 bytes (one unit) and a receive FIFO of ``XBAR_FIFO_DEPTH`` (D)
 units per consumer port.
 
 The credit count is kept per consumer port, not per chain. The receive FIFO
@@ -126,7 +126,7 @@ loads a read.
 
 RTT is therefore 12 cycles. With D - 1 credits in circulation a port moves
 ``2 (D - 1) / RTT`` beats per cycle. One beat per cycle needs RTT beats in
-flight, and one unit of margin is added so that a single unit or a slot
+flight, and we add one unit of margin so that a single unit or a slot
 misalignment costs nothing::
 
     2 (D - 1) >= RTT + 2  ->  2 (D - 1) >= 14  ->  D >= 8
@@ -162,7 +162,7 @@ register added to the loop adds one cycle, so the floor moves as follows.
      - 16
 
 The floor is 8 and the specification accepts up to 10. After the first
-synthesis D is set to 10 in ``acd_pkg``, because that brings the tile nearest
+synthesis we set D = 10 in ``acd_pkg``, because that brings the tile nearest
 its cell estimate (22,215 cells against 20,746 at D = 8), and the loop can
 then grow to 16 cycles before a port loses rate, which covers a bank output
 register or a crossbar stage should layout need one. Each unit of depth costs
@@ -361,7 +361,7 @@ spine flops and the clock pins of the eight tiles, which sit at the middle of
 each tile's spine edge. Each tile contains a clock tree, and the top balances
 the tile pins against the insertion delay in the tile's timing model, so that
 the registers on either side of a level boundary see the same clock. Flat
-timing across the hierarchy is one of the project's own checks.
+timing across the hierarchy is checked by one of our scripts.
 
 Every register group with an enable is clock gated through ``acd_clock_gate``,
 whose test enable is driven by ``scan_en``.
@@ -459,9 +459,9 @@ the Boxer-ACD interface specification, Resets.
 
 The top's first core reset register sits at the spine centre so that the wires
 from it to the eight tiles are at most about 320 um. ``rst_n`` travels about
-390 um from the west pin to reach it, inside the 435 ps budget assumed
+390 um from the west pin to reach it, inside the 435 ps budget that we assume
 for it. That leaves about 410 ps for the wire, enough for a buffered route by
-this estimate.
+our estimate.
 
 Ring accesses to core registers cross by a four-phase handshake through
 ``acd_sync`` with request and acknowledge reset low. While the ring side sees
@@ -525,7 +525,7 @@ Tile outline
 Tile utilization is the standard-cell area, fill and decap aside, over the core
 area less the macros and their halos. It must be 62% on the routed tile, as
 measured by a project script. The cell estimate is about 7,900 flops and
-24,000 other cells. The tile is sized from it, and resized from the
+24,000 other cells. We size the tile from it, and will resize it from the
 first synthesis.
 
 .. list-table:: Tile outline (estimate)
@@ -776,14 +776,14 @@ M1 to M5.
 The cut runs at about 65% of its tracks. Each micrometre of spine height is
 worth about 36 tracks, so a 40 um spine would take the cut to about 70%, and
 the crossbar's 4,600 flops and muxes would stretch further along the spine.
-The spine therefore keeps about 50 um.
+We therefore keep about 50 um.
 
 The crossbar has a capture register near its inputs and an output register
 after its mux. From a producer tile's transmit register to the consumer tile's
 receive register that is 3 cycles, within the 5 that the block implementation
 specification allows. Each tile's transmit and receive pins sit side by side at
 the middle of its spine edge, so the longest wire between a tile pin and a
-crossbar register is about 330 um (tile 0 or 3, plus half the spine). By this
+crossbar register is about 330 um (tile 0 or 3, plus half the spine). By our
 estimate a buffered M6 route covers that within the top's 520 ps at SS. The
 spare two cycles are not used (see Read slots).
 
@@ -804,8 +804,8 @@ Power
 The tile has M1 and M2 rails and M5 straps, which are its supply pins and
 cross the macros' M4 supply stripes. The top has M8 and M9 straps over the
 whole die, and via stacks down to the M5 straps of the tiles and the spine.
-Supply wires use no M6 or M7. Static IR drop is limited to 3% per rail, which is
-shared out between the levels because their drops add.
+Supply wires use no M6 or M7. Static IR drop is limited to 3% per rail, which
+we share out between the levels because their drops add.
 
 .. list-table:: IR drop shares
    :header-rows: 1
@@ -836,7 +836,7 @@ and 356 mA for all 64. Logic power comes from the workload run's activity.
 The tile's run is fed only where the top's stacks land, so its share includes
 the drop along M5 between stacks. With 0.12 um straps and stacks 50 um apart
 that drop alone is about 5%. It grows with the square of the stack spacing and
-falls with the strap width, so the grid starts from 0.312 um straps and stacks 25 um
+falls with the strap width, so we start from 0.312 um straps and stacks 25 um
 apart (M8 straps of each net at a 25 um pitch), which gives about 0.5% and
 leaves 0.3% for the rails and vias. The tile run sets the final values. The
 M8 grid is symmetric about the die's horizontal centre line, so the mirrored

@@ -38,7 +38,7 @@ inverted outputs of the scan flops, and the 286-bit 8-to-1 crossbar mux.
 Nothing was added to reach a size and nothing was cut.
 
 The round trip of 12 cycles sets the depth floor at 8. Within the accepted
-range of 8 to 10 the depth was set to 10 (commit a09ab97), which brings the tile
+range of 8 to 10 we chose depth 10 (commit a09ab97), which brings the tile
 nearest its estimate and lets the credit loop carry a round trip of up to 16
 cycles at one beat per cycle. The planned sizes are corrected to about 22,000
 cells for each tile and 52,000 for the top's own logic. The committed
