@@ -110,6 +110,7 @@ STAGE_INPUT_final = eco.odb
 STAGE_EXTRA_scan_stitch = flow/scan.tcl
 STAGE_EXTRA_place = flow/scan.tcl
 STAGE_EXTRA_cts = flow/scan.tcl
+STAGE_EXTRA_eco = flow/hold_mend.tcl
 
 # a level's own script where it has one, else the shared one
 stage_script = $(or $(wildcard flow/$(1)_$(2).tcl),flow/$(2).tcl)

@@ -205,7 +205,7 @@ with_scan_enable_free {repair_design}
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers may use the delay cells, which the rest of the flow leaves alone.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Hold buffers are the weakest cells and can be left driving a long wire. Slew is repaired
@@ -215,7 +215,7 @@ if {[info exists hold_slew_rounds]} {
         with_scan_enable_free {repair_design}
         if {[worst_slack -min] >= 0} break
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
         set_dont_use $hold_cells
     }
 }

@@ -8,6 +8,7 @@ proc read_parasitics {} {
     }
 }
 source flow/setup.tcl
+source flow/hold_mend.tcl
 file mkdir $results/reports
 foreach report [glob -nocomplain $results/reports/eco_drc*.rpt] {
     file delete $report
@@ -22,6 +23,9 @@ if {![info exists hold_slew_rounds]} {
 if {![info exists eco_setup_margin]} {
     set eco_setup_margin 0
 }
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 0
+}
 set block [ord::get_db_block]
 set drc_report $results/reports/route_drc.rpt
 set written 0
@@ -34,7 +38,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # An ECO mends the last few paths. A miss beyond the set reach goes back to the earlier
     # stages. The router's last violations are routed again in the same round.
     set repair_setup [expr {$setup_slack < $eco_setup_margin && $setup_slack >= -$eco_reach}]
-    set repair_hold [expr {$hold_slack < 0 && $hold_slack >= -$eco_reach}]
+    set repair_hold [expr {$hold_slack < $eco_hold_margin && $hold_slack >= -$eco_reach}]
     set repair_slew [expr {$slew_violations > 0}]
     set reroute [expr {[file size $drc_report] > 0}]
     if {!$repair_setup && !$repair_hold && !$repair_slew && !$reroute} {
@@ -71,14 +75,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {$repair_hold} {
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+            -skip_cell_moves {*}$hold_repair_options
         set_dont_use $hold_cells
         # slew after the hold buffers, as at the earlier stages
         for {set slew_round 0} {$slew_round < $hold_slew_rounds} {incr slew_round} {
             with_scan_enable_free {repair_design -slew_margin $slew_margin}
-            if {[worst_slack -min] >= 0} break
+            if {[worst_slack -min] >= $eco_hold_margin} break
             unset_dont_use $hold_cells
-            repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+            repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+                -skip_cell_moves {*}$hold_repair_options
+            set_dont_use $hold_cells
+        }
+        # what repair leaves, on the branches that have setup room
+        if {[worst_slack -min] < $eco_hold_margin} {
+            unset_dont_use $hold_cells
+            mend_hold $eco_hold_margin $eco_setup_margin [lreverse $hold_cells] 40
             set_dont_use $hold_cells
         }
     }

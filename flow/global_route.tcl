@@ -29,7 +29,7 @@ if {[llength $hard_blocks]} {
 with_scan_enable_free {repair_design -slew_margin $slew_margin}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Hold buffers are the weakest cells and can be left driving a long wire. Slew is repaired
@@ -39,7 +39,7 @@ if {[info exists hold_slew_rounds]} {
         with_scan_enable_free {repair_design -slew_margin $slew_margin}
         if {[worst_slack -min] >= 0} break
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
         set_dont_use $hold_cells
     }
 }

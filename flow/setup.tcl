@@ -47,6 +47,10 @@ if {[info exists parasitics]} {
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc [set sdc_$mode]
 
+# Options that a layout tool needs for hold repair to aim at the margin and no further;
+# its hooks set them.
+set hold_repair_options {}
+
 # The layout tool's own settings for this level, where it has any. A hook file may also
 # define procedures hook_NAME, which the stages call at their named points.
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$design.tcl]} {

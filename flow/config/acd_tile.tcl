@@ -93,4 +93,7 @@ set routing_adjustment {M2-M5 0.25}
 # detailed routing, ECO (ps) and fill
 set route_iterations 64
 set eco_reach 200
+# The ECO repairs hold to this margin (ps): hold inside a tile read some 5 ps worse in
+# flat timing of the top than in the tile alone (run r17).
+set eco_hold_margin 5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -127,6 +127,10 @@ set eco_reach 200
 # The ECO repairs setup to this margin (ps): sign-off read the top's worst setup paths
 # 4.2 to 4.6 ps worse than the flow did (runs r15 and r16).
 set eco_setup_margin 8
+# The ECO repairs hold to this margin (ps): sign-off read the top's hold at FF 3.4 ps
+# worse than the flow did (run r17), and flat timing of both levels read the ring's
+# inputs 6 ps worse than the top alone (run r18).
+set eco_hold_margin 8
 # The router stops after this long and the stages after it go on from its best result (s).
 set route_time_limit 2700
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
