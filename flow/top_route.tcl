@@ -62,24 +62,50 @@ proc destroy_wire {net} {
     }
 }
 
+# Once a tile's engine paths keep the set floor of slack, a move may instead bring its
+# registers nearer the top's own, at their mean arrivals, since the flat timing of both
+# levels counts the port budgets from the mean of all registers.
+source flow/clocks.tcl
+set setup_corner [lindex $corners 0]
+proc tile_clock_offset {name} {
+    set file [open build/acd_tile/views/acd_tile_[string toupper $::setup_corner].clock]
+    set latency [dict get [read $file] core_clk]
+    close $file
+    set target [expr {[mean_clock_arrival core_clk $::setup_corner] - $latency}]
+    return [expr {[late_arrival $name/core_clk $::setup_corner core_clk] - $target}]
+}
+
 set trim_count 0
 for {set round 1} {$round <= $tile_trim_rounds} {incr round} {
     set moves {}
     foreach name $tile_instances {
         set launch [worst_tile_slack $name output]
         set capture [worst_tile_slack $name input]
+        set offset [tile_clock_offset $name]
         set now [expr {min($launch, $capture)}]
         set best none
-        set best_figure [expr {$now + $tile_trim_threshold}]
-        foreach {move pass cell delay} $tile_trim_moves {
-            set figure [expr {min($launch - $delay, $capture + $delay)}]
-            if {$figure >= $best_figure} {
-                set best $move
-                set best_figure $figure
+        if {$now < $tile_trim_floor} {
+            set best_figure [expr {$now + $tile_trim_threshold}]
+            foreach {move pass cell delay} $tile_trim_moves {
+                set figure [expr {min($launch - $delay, $capture + $delay)}]
+                if {$figure >= $best_figure} {
+                    set best $move
+                    set best_figure $figure
+                }
+            }
+        } else {
+            set best_error [expr {abs($offset) - $tile_trim_threshold}]
+            foreach {move pass cell delay} $tile_trim_moves {
+                set figure [expr {min($launch - $delay, $capture + $delay)}]
+                set error [expr {abs($offset + $delay)}]
+                if {$figure >= $tile_trim_floor && $error <= $best_error} {
+                    set best $move
+                    set best_error $error
+                }
             }
         }
-        puts [format "trim round %d: %s launches at %.1f ps, captures at %.1f ps, move %s" \
-            $round $name $launch $capture $best]
+        puts [format "trim round %d: %s launches at %.1f ps, captures at %.1f ps, registers %+.1f ps from the top's, move %s" \
+            $round $name $launch $capture $offset $best]
         if {$best ne "none"} {
             set index [lsearch -exact $tile_trim_moves $best]
             lappend moves $name {*}[lrange $tile_trim_moves [expr {$index + 1}] [expr {$index + 2}]]
@@ -146,6 +172,6 @@ for {set round 1} {$round <= $tile_trim_rounds} {incr round} {
     read_sdc [set sdc_$mode]
 }
 foreach name $tile_instances {
-    puts [format "trimmed: %s launches at %.1f ps, captures at %.1f ps" $name \
-        [worst_tile_slack $name output] [worst_tile_slack $name input]]
+    puts [format "trimmed: %s launches at %.1f ps, captures at %.1f ps, registers %+.1f ps from the top's" $name \
+        [worst_tile_slack $name output] [worst_tile_slack $name input] [tile_clock_offset $name]]
 }

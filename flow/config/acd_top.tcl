@@ -111,14 +111,20 @@ set routing_adjustment {M2-M5 0.15 M6-M7 0.0}
 # the moves: name, whether the pin passes the buffer that drives it, the buffer put in
 # front of it, and the move's effect on the tile's clock (ps, later positive). The sizes
 # are those measured at two tile pins of the top of run r16 with the placement's
-# parasitics; passing a buffer and then buffering the pin again gives the small steps.
+# parasitics; passing a buffer and then buffering the pin again gives the small steps,
+# whose sizes are the sums of the two.
 set tile_trim_rounds 3
 set tile_trim_threshold 2
+# Above this floor of engine slack (ps) a move brings the tile's registers nearer the top's
+# own instead. It covers what sign-off read worse than the flow on these paths (4.2 to
+# 4.6 ps, runs r15 and r16) about three times, since no repair after this stage mends them.
+set tile_trim_floor 15
 set tile_trim_moves {
-    earlier      1 {}                  -25
-    later_small  1 BUFx2_ASAP7_75t_R     5
-    later        0 BUFx6f_ASAP7_75t_L   17
-    later_large  0 BUFx2_ASAP7_75t_R    29
+    earlier        1 {}                  -25
+    earlier_small  1 BUFx6f_ASAP7_75t_L   -8
+    later_small    1 BUFx2_ASAP7_75t_R     5
+    later          0 BUFx6f_ASAP7_75t_L   17
+    later_large    0 BUFx2_ASAP7_75t_R    29
 }
 
 # detailed routing, ECO (ps) and fill
