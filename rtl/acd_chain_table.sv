@@ -127,7 +127,6 @@ module acd_chain_table
   logic [1:0] desc_count;
   logic [MAX_ENGINES-1:0][2:0] desc_engine;
   logic [31:0] desc_tag;
-  logic desc_repeated;
   logic engine_repeated;
 
   acd_clock_gate u_capture_gate (
@@ -142,22 +141,19 @@ module acd_chain_table
     desc_count <= desc_data[DESC_COUNT_LSB +: 2];
     desc_engine <= desc_data[DESC_ENGINE_LSB +: 3*MAX_ENGINES];
     desc_tag <= desc_data[DESC_TAG_LSB +: 32];
-    desc_repeated <= engine_repeated;
   end
 
-  // Engines named twice are found on the way in, which leaves the check cycle to the chain lookup.
+  // Engines named twice are found in the check cycle from the captured fields, beside the chain
+  // lookup, so that every descriptor bit goes from its pin straight to a capture register.
   // Producers are engines 0 to count - 1, consumers engines 1 to count.
   always_comb begin
-    logic [1:0] count;
-    logic [MAX_ENGINES-1:0][2:0] engine;
     logic three_engines;
     logic four_engines;
-    count = desc_data[DESC_COUNT_LSB +: 2];
-    engine = desc_data[DESC_ENGINE_LSB +: 3*MAX_ENGINES];
-    three_engines = count >= 2'd2;
-    four_engines = count == 2'd3;
-    engine_repeated = (three_engines && (engine[0] == engine[1] || engine[1] == engine[2]))
-        || (four_engines && (engine[0] == engine[2] || engine[1] == engine[3] || engine[2] == engine[3]));
+    three_engines = desc_count >= 2'd2;
+    four_engines = desc_count == 2'd3;
+    engine_repeated = (three_engines && (desc_engine[0] == desc_engine[1] || desc_engine[1] == desc_engine[2]))
+        || (four_engines && (desc_engine[0] == desc_engine[2] || desc_engine[1] == desc_engine[3]
+        || desc_engine[2] == desc_engine[3]));
   end
 
   always_ff @(posedge clk) begin
@@ -187,7 +183,7 @@ module acd_chain_table
       check_status = STATUS_SHORT_CHAIN;
     end else if (chain_busy) begin
       check_status = STATUS_CHAIN_BUSY;
-    end else if (desc_repeated) begin
+    end else if (engine_repeated) begin
       check_status = STATUS_ENGINE_REPEATED;
     end else begin
       check_status = STATUS_OK;
