@@ -44,7 +44,7 @@ estimate_parasitics -placement
 # different branches of the tree would need hold buffers on nearly every scan input.
 source flow/scan.tcl
 set headers {}
-set listing [open $results/scan_chains.txt]
+set listing [open $results/scan_chains_placed.txt]
 foreach line [split [read $listing] "\n"] {
     if {[string match "chain *" $line]} {
         lappend headers $line

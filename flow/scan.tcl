@@ -9,6 +9,12 @@ proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
+# A port's own buffer, which a chain keeps. An inverter there is half of a pair that
+# repair put in, and a chain that kept it would carry inverted data.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -330,7 +336,7 @@ proc chain_runs {index} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     set runs {}
@@ -344,7 +350,7 @@ proc chain_runs {index} {
         if {$load eq $port} {
             # the port's own buffer stays: the chain ends at its input
             set from [driver [$port getNet]]
-            if {$from ne "NULL" && [is_repeater [$from getInst]]} {
+            if {$from ne "NULL" && [is_buffer [$from getInst]]} {
                 set load [[$from getInst] findITerm A]
             }
             lappend runs [list $source $run $load]

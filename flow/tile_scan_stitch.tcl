@@ -17,7 +17,7 @@ if {$unclocked} {
     error "$unclocked scan registers have no clock port"
 }
 
-set listing [open $results/scan_chains.txt w]
+set listing [open $results/scan_chains_placed.txt w]
 set index 0
 foreach {domain chain} $chains {
     set chain [end_clear $chain $domain]

@@ -30,7 +30,7 @@ foreach registers_of_half $halves row $rows {
 set ring [lreverse [lindex [stripe_order [dict get $registers ring_clk] 1] 0]]
 lappend chains ring_clk $ring {u_tile0 u_tile1 u_tile2 u_tile3 u_tile7 u_tile6 u_tile5 u_tile4}
 
-set listing [open $results/scan_chains.txt w]
+set listing [open $results/scan_chains_placed.txt w]
 set index 0
 foreach {domain segment tiles} $chains {
     set segment [end_clear $segment $domain]
