@@ -56,12 +56,11 @@ $(CELL_MODELS): checks/cell_models.py
 define scan_sim
 scan-sim-$(1): $(CELL_MODELS) $(CHECKS_DIR)/$(1)/last.v $(if $(BLOCK_$(1)),$(CHECKS_DIR)/$(BLOCK_$(1))/last.v)
 	@mkdir -p $(CHECKS_DIR)/scan-sim/$(1)
-	@for level in $(1) $(BLOCK_$(1)); do \
-	  source=$$$$(cat $(CHECKS_DIR)/$$$$level/last.source); \
-	  if [ $(BUILD)/$$$$level/scan_chains.txt -nt $$$$source ]; then \
-	    echo "scan-sim $(1) FAIL: $(BUILD)/$$$$level/scan_chains.txt is newer than $$$$source, so they come from different runs"; \
-	    exit 1; fi; \
-	done
+	@set -e; code=0; log=$(CHECKS_DIR)/scan-sim/$(1)/links.log; \
+	INPUT=$(call last_odb,$(1)) CHAINS=$(BUILD)/$(1)/scan_chains.txt $(CHECK_LAYOUT) checks/scan_links.tcl > $$$$log 2>&1 || code=$$$$?; \
+	grep -e '^FAIL' -e '^scan links' $$$$log | head -20; \
+	grep -q '^scan links' $$$$log || tail -10 $$$$log; \
+	if [ $$$$code -ne 0 ] || ! grep -q '^scan links: .* 0 wrong' $$$$log; then echo "scan-sim $(1) FAIL: scan links"; exit 1; fi
 	@python3 checks/scan_chains.py $(BUILD)/$(1)/scan_chains.txt \
 	  $(if $(BLOCK_$(1)),--block $(BUILD)/$(BLOCK_$(1))/scan_chains.txt) \
 	  -o $(CHECKS_DIR)/scan-sim/$(1)/chains.svh > $(CHECKS_DIR)/scan-sim/$(1)/chains.txt

@@ -68,14 +68,30 @@ made from the kit's RVT models with LVT copies beside them. Timing is off, and e
 flop output switches 10 ps after its clock edge, so that a flop behind a clock gate or
 buffer never takes its neighbour's new value in the same time step.
 
-The listing is written by the scan stitch, so it must be older than the netlist that
-it describes. A listing from a later stitch fails the check at once with a message.
-Before that rule, the routed top read against the listing of a later stitch showed
-about 130 mismatches on eight of its seventeen chains.
+The listing must describe the layout that the netlist comes from. The link check
+below follows every listed link on that layout's database, so a listing from another
+stitch fails there. The routed top read against the listing of a later stitch once
+showed about 130 mismatches on eight of its seventeen chains.
 
 In a copy of the placed tile netlist, the scan input of one register of chain 2 was
 tied low. Chain 2 then showed a known 0 after 855 of its 1,066 shifts and 332
 mismatches, and the run failed while the other eight chains passed.
+
+A shift cannot see two wrong links in one chain, because their inversions cancel, but
+the registers between them would load the inverse of every pattern. Before the
+simulation, ``checks/scan_links.tcl`` therefore follows every link of every listed
+chain on the layout database, from each scan input back through buffers and inverters,
+and requires the element before it in the listing as the source, reached through an
+even number of inverters. At the top the links into and out of each tile's chain are
+followed to the tile's scan pins.
+
+This check was written after the routed top of run r18 failed the shift on chain 12,
+with every one of its 262 checked bits inverted. The stitch that orders the chains by
+clock leaf kept an input port's own buffer at the head of each chain, and took an
+inverter for one: placement had put an inverter pair behind ``scan_in[12]``, so the
+chain began behind the first inverter. The link check finds that link on the same
+layout (``u_chain_table.producer_hop[146]`` driven by ``scan_in[12]`` through one
+inverter) and passes the r17 layouts of both levels.
 
 Values after reset
 ------------------
