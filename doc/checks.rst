@@ -214,8 +214,8 @@ scan inputs were tied, the stitched top failed at those pins.
 Results
 -------
 
-The last run of the whole set read the routed layouts of run r17 (commit ``92306d4``),
-with the checks of commit ``62aaa9f``, and took 1 min 41 s on 8 threads
+The last run of the whole set read the routed layouts of run r18 (commit ``2b3d80c``),
+with the checks of commit ``44a6cab``, and took 1 min 49 s on 4 threads
 (``make -k checks``). Each check's netlist is the routed one, except the four-state
 runs, which read the RTL and the synthesized netlists, and the first equivalence runs.
 
@@ -226,35 +226,34 @@ runs, which read the RTL and the synthesized netlists, and the first equivalence
    * - Check
      - ``acd_tile`` (routed)
      - ``acd_top`` (routed)
-   * - scan shift
-     - pass, 8 chains of 1,206 or 1,207 flops and one of 72, 1 s
-     - pass, 16 chains of 5,631 to 5,636 flops and one of 649, 10 s
+   * - scan links and shift
+     - pass, 9,735 links; 8 chains of 1,206 or 1,207 flops and one of 72, under 1 s
+     - pass, 13,075 links; 16 chains of 5,631 to 5,636 flops and one of 649, 11 s
    * - values after reset, RTL and netlist
      - pass, under 1 s each
      - pass, under 1 s each
    * - Vt mix (logic instances)
-     - pass, 30,707 RVT and 3,198 LVT, no SLVT
-     - pass, 59,679 RVT and 30,529 LVT, no SLVT, and 305,335 RVT and 56,113 LVT
+     - pass, 27,429 RVT and 3,507 LVT, no SLVT
+     - pass, 56,335 RVT and 31,491 LVT, no SLVT, and 275,767 RVT and 59,547 LVT
        with the eight tiles
    * - clock trees, ``core_clk``
-     - fail, insertion 293.9 to 325.2 ps and skew 31.3 ps at SS, 177.8 to
-       213.7 ps and 35.9 ps at FF
-     - fail, insertion 672.4 to 738.6 ps and skew 66.2 ps at SS, 431.1 to
-       486.4 ps and 55.2 ps at FF. Across the hierarchy 87.4 ps at SS and
-       64.0 ps at FF, with the tiles' registers 26.2 ps (SS) and 14.3 ps (FF)
+     - fail, insertion 293.5 to 330.5 ps and skew 37.0 ps at SS, 177.4 to
+       215.3 ps and 38.0 ps at FF
+     - fail, insertion 656.6 to 703.6 ps and skew 46.9 ps at SS, 423.2 to
+       464.1 ps and 40.9 ps at FF. Across the hierarchy 52.5 ps at SS and
+       44.9 ps at FF, with the tiles' registers 0.3 ps (SS) and 2.4 ps (FF)
        later on average than the top's
    * - utilization and channels
-     - fail, 37.7% against 62%
-     - pass, six channels of 10.368 um (utilization 18.0%)
+     - fail, 36.6% against 62%
+     - pass, six channels of 10.368 um (utilization 17.6%)
    * - equivalence, synthesized netlist
      - pass, 4 s
-     - pass, 8 s
-   * - equivalence, routed netlist
-     - pass, 4 s
      - pass, 10 s
+   * - equivalence, routed netlist
+     - pass, 5 s
+     - pass, 11 s
 
-Flat timing of both levels together failed on setup in the functional mode. Each
-mode and corner took 11 to 14 s.
+Flat timing of both levels together passed. Each mode and corner took 11 to 13 s.
 
 .. list-table::
    :header-rows: 1
@@ -264,28 +263,24 @@ mode and corner took 11 to 14 s.
      - Hold at SS
      - Hold at FF
    * - functional
-     - -12.6 ps, -251.4 ps
-     - +31.2 ps
-     - +8.1 ps
+     - +13.3 ps, 0
+     - +21.2 ps
+     - +1.1 ps
    * - shift
-     - +1,795.4 ps, 0
-     - +31.2 ps
-     - +6.2 ps
+     - +1,814.9 ps, 0
+     - +21.2 ps
+     - +1.1 ps
 
-Every failing path starts at an input port: ``desc_data`` into the chain table's
-``desc_repeated`` register, the engine inputs of tiles 0, 1, 4 and 5 into their
-ingress slices, and ``byp_in`` into the bypass bus's first stage. The budgets of the
-top's ports count from the mean clock arrival of the registers, and flat timing sees
-the tiles' registers among them, whose mean arrival lies 26.2 ps after the top's own
-at SS. The reference then falls 14.6 ps later than in the top's sign-off, which sees
-the tiles through their timing models and counts from the top's own registers, and
-which read +2.5 ps on the same layout. The cause is in the tiles' engine input paths:
-hold repair left up to 280 ps of delay cells on them at SS (see the record of run
-r17), so the top clocks the tiles late to meet their engine inputs.
+On the r17 layouts flat setup failed at -12.6 ps (total -251.4 ps), every failing path
+starting at an input port. The budgets of the top's ports count from the mean clock
+arrival of the registers, and flat timing sees the tiles' registers among them, which
+stood 26.2 ps after the top's own at SS, because the trim clocked the tiles late to meet
+their engine inputs. Run r18 took the padding out of the tile's hold repair, which gave
+those inputs 31 ps, and let the trim align the tiles with the top (see the flow document).
 
 Before commit ``62aaa9f`` the slow and the fast corner shared one session. That run
-read setup at SS -13.9 ps with a total of -398.9 ps, and hold at FF in the shift mode
-+8.1 ps, 1.9 ps better than the run with a session for each corner.
+read setup at SS -13.9 ps with a total of -398.9 ps on the r17 layouts, and hold at FF
+in the shift mode +8.1 ps, 1.9 ps better than the run with a session for each corner.
 
 Surviving mutants
 -----------------

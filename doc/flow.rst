@@ -122,7 +122,7 @@ Stages
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
-     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations; at the top setup is repaired to an 8 ps margin, since sign-off read its worst paths 4.2 to 4.6 ps worse than the flow (runs r15 and r16)
+     - up to two rounds of repair of slew, setup and hold on the extracted parasitics, each routed incrementally and extracted again, while anything fails or the router left violations; at the top setup is repaired to an 8 ps margin, since sign-off read its worst paths 4.2 to 4.6 ps worse than the flow (runs r15 and r16); hold to 5 ps in the tile and 8 ps at the top, and what repair leaves gets delay cells on the branch that can pay for them
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final/``
@@ -447,7 +447,10 @@ a chain share every clock buffer but the last. In the location order of the stit
 scan inputs missed hold by up to 15 ps after the tree, because the skew between two
 branches and the derate on the unshared part of the tree exceed a flop's clock-to-output.
 With the leaf order 29 did. The walk only looks ahead 32 registers along the chain, which
-keeps the chain's wire within twice its first length.
+keeps the chain's wire within twice its first length. A chain keeps an input port's own
+buffer at its head and an output port's at its tail, but never an inverter there: at run
+r18 placement had put an inverter pair behind ``scan_in[12]``, and the chain began between
+the two, so that chain 12 shifted inverted data.
 
 At the top the tiles' clock pins are sinks, and the tree builder balances each with the
 latest clock latency of the tile's model. The tile's registers sit at their mean arrival,
@@ -485,6 +488,14 @@ timer). Tiles 0 and 4 stay: their outputs' paths miss by 15 ps before the ECO, w
 repairs them, and the trim counts them as they stand. The spine's paths to and from the
 tile shift with it, and the ECO that follows repairs them.
 
+Once a tile's engine paths keep 15 ps, about three times what sign-off read worse than
+the flow on them, the trim brings the tile's registers nearer the top's own instead, at
+their mean arrivals, with the same moves and one more (passing the driving buffer and
+putting a ``BUFx6f`` in front of the pin, about 8 ps earlier). Flat timing counts the
+top's port budgets from the mean arrival of all registers, the tiles' among them, so a
+tile clocked late moves that reference. At run r18 the tiles' registers came from
+29.4 ps after the top's own at SS to 0.3 ps after them, by the clock report.
+
 The SRAM clock buffers of the tile are driven from a second buffer beside their tap, so
 that the wire to the macro does not load the tree net. Before that, seven of the eight
 SRAMs hung on two trunk nets, and the four port registers below them came 60 ps after the
@@ -496,6 +507,18 @@ input with its 0 ps minimum delay needs about 45 ps at FF after the tree, becaus
 budget counts from the reference register's early arrival and the capturing register's
 late arrival is 5% on each side away from it, so most hold buffers sit behind the inputs.
 Every port that switches also gets a buffer at placement, as sign-off asks.
+
+Hold repair aims at each stage's margin and no further. The layout tool pads ends that
+already meet the margin unless told not to (a setting in ``tools/hooks``), and on the
+r17 tile that left most repaired ends 20 to 40 ps past the margin at FF. A delay cell
+costs about three times its FF delay at SS, so the padding took 60 to 120 ps of setup
+slack at SS, on the engine input paths too, and 3,000 cells. The ECO repairs hold to a
+margin of its own, 5 ps in the tile and 8 ps at the top: sign-off read the top's hold
+3.4 ps worse than the flow, and flat timing read the top's ring inputs 6 ps worse than
+the top alone. Where repair leaves an end short, because a short path meets the long ones
+only near the end, ``flow/hold_mend.tcl`` follows the end's worst hold path back to the
+last pin whose setup slack can pay for the delay, counted at 3.5 times the FF delay, and
+puts delay cells before it, each kept only while setup through it keeps the ECO's margin.
 
 Floorplan check
 ---------------
@@ -555,84 +578,40 @@ tree.
 Results after routing
 ---------------------
 
-The tile's figures come from the flow's own timer on extracted parasitics, and from a
-sign-off run of its slack, electrical and clock checks on the same GDS. Paths through the
-SRAM are estimates, since its timing view is typical only.
+The figures of run r18 (commit ``2b3d80c``) come from the flow's own timer on extracted
+parasitics, each corner in a session of its own, and from sign-off's slack check on the
+same GDS. Paths through the SRAM are estimates, since its timing view is typical only.
+Earlier states, down to the first routed top with 52,223 router violations (run r05), are
+in the run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``acd_tile``
-   * - cells, cell area, utilization
-     - 32,665, 5,815 um2, 38.1%
-   * - setup WNS / TNS at SS, functional, flow
-     - +29.2 ps / 0
-   * - setup WNS at SS, functional, sign-off
-     - +32.4 ps
-   * - hold WNS at FF, functional, flow and sign-off
-     - +7.9 ps and +10.6 ps
-   * - setup and hold WNS, shift
-     - +3,808 ps and +7.9 ps
-   * - clock latency of the registers at SS
-     - 265 to 343 ps
+     - ``acd_top``
+   * - cells, cell area, utilization (flow's count)
+     - 30,936, 5,762 um2, 37.7%
+     - 87,826, 12,994 um2, 17.6%
+   * - setup WNS at SS, functional, flow and sign-off
+     - +33.4 ps and +50.5 ps
+     - +10.3 ps and +11.9 ps
+   * - hold WNS at FF, flow and sign-off
+     - +5.1 ps and +2.2 ps
+     - +8.1 ps and +5.4 ps
+   * - clock latency of the registers at SS (late, clock report)
+     - 293.5 to 330.5 ps
+     - 656.6 to 703.6 ps
    * - router violations, unrouted nets
      - 0, 0
-
-Sign-off's clock check fails on port skew at SS: three of the 1,576 registers on port
-paths are clocked more than 43.5 ps (5% of the period) from the mean, the worst
-``u_ingress.u_slice.ready_q`` at 341 ps against a mean of 283 ps. Its slack, electrical and
-other clock checks pass.
-
-The top does not route yet. With the crossbar's registers beside their tiles, the global
-route leaves a few gcell edges short of tracks in the spine's centre, and the router stops
-at its 25 minute limit with 52,223 violations (shorts and end-of-line rules on M2, M4, M6
-and M7 around x = 590 um), falling too slowly to close. Its timing is far from met, with the
-reasons below, so its ECO stage passes the database through, and the reports, GDS and views
-are made from that state for the stages after it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``acd_top``
-   * - cells, cell area, utilization
-     - 87,088, 12,261 um2, 18.8%
-   * - setup WNS / TNS at SS, functional
-     - -584.6 ps / -1,291,706 ps over 7,197 endpoints
-   * - hold WNS at FF, functional and shift
-     - -41.2 ps and -39.8 ps
-   * - clock latency of the top's registers at SS
-     - 797 to 910 ps
-   * - router violations
-     - 52,223
-
-The failing paths at placement, with ideal clocks, show the causes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Slack
-     - Cause
-   * - ``u_core_reset.stages`` to ``u_tile7/rst_n``
-     - -201 ps after the tree
-     - one reset register feeds all eight tiles, about 700 um apart, inside the spine edge's budget
-   * - ``u_xbar.g_capture[0].captured_data`` to ``u_xbar.g_output[3].output_data``
-     - -153 ps
-     - about 650 um of repeated wire and the mux in one cycle
-   * - ``u_alloc.head`` to ``u_alloc.read``
-     - -181 ps
-     - the allocator's logic and a long last wire to ``read``
-   * - ``u_tile3`` to ``u_chain_table.hop_done_chain_q``
-     - -190 ps
-     - the east tile's completion reaches the chain table in the west
+     - 0, 0
 
 The top's clock latency follows from balancing its registers with the tiles' own, about
 300 ps inside each tile, and the 5% derates on so long a tree make every input with a 0 ps
 minimum delay need about 70 ps of hold delay at FF.
 
-The ECO stage had work to do on every build of the tile so far: the write data of the east bank
-lost 70 to 165 ps between global and detailed routing, where their last wire detoured
-across the congested north strip, and sizing and buffering on the extracted parasitics
-won it back.
+The ECO stage has work to do on every build of the tile: the write data of the east bank
+miss setup after detailed routing, where their last wire detours across the congested
+north strip, and sizing and buffering on the extracted parasitics win it back. At run r18
+the tile's ECO began at -62.3 ps of setup (``g_bank[3]`` write data) and -6.3 ps of hold
+and ended at +33.4 ps and +5.1 ps in one round.
