@@ -10,8 +10,8 @@ then corrected.
 Rows R1 to R10 come from that first review. The corrected plan was then
 reviewed again in the same way. Rows S1 to S5 come from that second review,
 whose cases were found by reading and worked by hand, with nothing run. Rows
-I1 to I4 were found during implementation, by the protocol models and while
-the testbench was written. The last column names the run that must pass before a row is closed. Runs written
+I1 to I5 were found during implementation, by the protocol models, while
+the testbench was written and in the layout's timing. The last column names the run that must pass before a row is closed. Runs written
 ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -225,6 +225,18 @@ the testbench was written. The last column names the run that must pass before a
      - minor
      - The specification states that at most two such beats enter the slice.
      - ``+test=registers`` (held beats, STATUS and the held-beat limit)
+   * - I5
+     - Found by flat timing and the layout flow. The check for an engine
+       named twice ran on the way in, so five levels of compare logic stood
+       between ``desc_data`` and a capture register under the 435 ps budget
+       and a 0 ps minimum. With the 5% derates on the top's 680 ps tree,
+       setup and hold could not both be met: flat setup -12.6 ps (run r17),
+       and hold at FF -49 ps that repair could not mend (run r18).
+     - serious
+     - Every descriptor bit goes to a capture register, and the engines are
+       compared in the check cycle, beside the chain lookup. The status
+       comes on the same cycle.
+     - ``+test=descriptors``; flat timing and the flow's hold at FF, run r18
 
 The first review also checked and found sound that the credit rule cannot
 overflow the receive FIFO at any depth from 2 to 10, that the bank rows fill to
