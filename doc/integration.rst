@@ -88,8 +88,11 @@ the data it shifts; ``scan_chains.txt`` gives the order.
 State of the views
 ------------------
 
-The views of both levels come from signed-off layouts (run r17). The top's
-sign-off meets setup at SS by 2.5 ps and hold at FF by 4.4 ps, so a parent
-that times it from these views has little margin at its engine and bypass
-ports. ``signoff/pending`` lists every open item and the README's table gives
-the figures and the run behind each.
+The views of both levels come from the layouts of run r18. The tile's is
+signed off. The top's passed every check of the sign-off command in runs of
+parts, and its whole sign-off run has not been made yet. The top meets setup
+at SS by 11.9 ps and hold at FF by 5.4 ps by sign-off's slack check, and its
+engine, descriptor and bypass ports keep that margin against their budgets,
+which count from the mean clock arrival of the top's own registers.
+``signoff/pending`` lists every open item and the README's table gives the
+figures and the run behind each.

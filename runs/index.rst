@@ -270,3 +270,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0 short of tracks
      - 0 by the router, sign-off DRC passed
      - 13,321
+   * - `r18_hold_margins_trim_alignment <r18_hold_margins_trim_alignment.rst>`__
+     - 2b3d80c
+     - acd_tile
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +33.4 (sign-off +50.5)
+     - 0
+     - +5.1 (sign-off +2.2)
+     - 11 edges short of tracks at global route
+     - 0 by the router, sign-off DRC passed
+     - 5,762
+   * - `r18_hold_margins_trim_alignment <r18_hold_margins_trim_alignment.rst>`__
+     - 2b3d80c
+     - acd_top
+     - GDS, sign-off's checks in parts
+     - +10.3 (sign-off +11.9)
+     - 0
+     - +8.1 (sign-off +5.4)
+     - 0 short of tracks
+     - 0 by the router, sign-off DRC passed
+     - 12,994
