@@ -15,7 +15,7 @@ die is 884.7 x 341.3 um (2.59 : 1) with the larger tile.
      - first pass
      - tree latency 403 to 750 ps; global route overflowed on about 183,000
        edges (M2, M4, M6 horizontal, and M7) at the spine centre, where the
-       placer gathered the crossbar; the stage stopped (GRT-0232)
+       placer gathered the crossbar, and the global router stopped the stage
    * - 2
      - layer adjustment 0.15 on M2 to M5 and 0 on M6 and M7
      - global route finished; setup -759 ps, hold -209 ps; the placer pulled

@@ -23,11 +23,11 @@ the r17 tile, ``eng_s_tdata[88]`` into its ingress slice met hold at FF by
 43.6 ps against its 50 ps input margin, and the ECO had put one of its three
 delay cells in while the path met hold by 21.6 ps. The layout tool's hold
 repair also pads ends that meet the margin narrowly, unless told not to. The
-r17 ECO found one end missing hold by 0.003 ps and put in 792 hold buffers:
+r17 ECO began with one end missing hold by 0.003 ps::
 
     round 1: setup -38.3 ps, hold -0.0 ps, 0 slew violations
-    Found 1 endpoints with hold violations.
-    Inserted 792 hold buffers.
+
+and its hold repair put in 792 buffers on 753 nets.
 
 Of the tile's 6,746 delay cells, most sat on ends with 20 to 40 ps of hold
 slack at FF. Hold repair now aims at each stage's margin and no further (a
