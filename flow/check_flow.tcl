@@ -61,12 +61,19 @@ foreach level $levels {
             }
         }
 
-        # a constraint that matches nothing warns as the constraints are read
-        set log [open $build/$level/logs/report_final_$mode.log]
-        set unmatched [regexp -all -line {WARNING STA-0(349|363|366|367|368|471|472|473)\]} [read $log]]
-        close $log
-        if {$unmatched} {
-            miss flow-$level-unmatched "$unmatched constraints that match nothing in $mode"
+        # a constraint that matches nothing warns as the constraints are read, in each
+        # corner's session of the final report
+        set logs [glob -nocomplain $build/$level/logs/report_final_${mode}_*.log]
+        if {![llength $logs]} {
+            miss flow-$level-unmatched "no final report log in $mode"
+        }
+        foreach path $logs {
+            set log [open $path]
+            set unmatched [regexp -all -line {WARNING STA-0(349|363|366|367|368|471|472|473)\]} [read $log]]
+            close $log
+            if {$unmatched} {
+                miss flow-$level-unmatched "$unmatched constraints that match nothing in $mode ([file tail $path])"
+            }
         }
     }
     if {$found < 2} {
