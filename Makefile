@@ -289,13 +289,23 @@ $(eval $(call handoff_rules,acd_top))
 
 handoff: $(HANDOFF)/acd_tile/ready $(HANDOFF)/acd_top/ready
 
-# Every level to GDS, then one whole sign-off a level, the tile first. The top's run needs
-# about 36 GB at four cores, which is why the core count is held down.
+# Every level to GDS, then one whole sign-off a level, the tile first, and the own checks.
+# The top's run needs about 36 GB at four cores, which is why the core count is held down.
+# Every run goes ahead whatever the verdicts before it, and the target fails unless each
+# level ends with SIGNOFF PASS and every check passes.
 SIGNOFF_CORES ?= 4
+SIGNOFF_LEVELS ?= acd_tile acd_top
+SIGNOFF_CHECKS ?= checks
 signoff: route handoff
-	-signoff run signoff/acd_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/acd_tile
-	-signoff run signoff/acd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/acd_top
-	$(MAKE) -k checks
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level 2>&1 | tee $$log; \
+	  if tail -n 1 $$log | grep -q '^SIGNOFF PASS'; then echo "signoff $$level: pass"; \
+	  else echo "signoff $$level: FAIL, $$(tail -n 1 $$log)"; status=1; fi; \
+	done; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # --- sign-off's early checks on the placed layouts, and what CI runs
 

@@ -36,7 +36,7 @@ Running the flow
    * - ``make handoff``
      - ``build/handoff/LEVEL``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and scan chains of both levels
    * - ``make signoff``
-     - every level to GDS, then sign-off of the tile and of the top, one at a time
+     - every level to GDS, then sign-off of the tile and of the top, one at a time, and the own checks; it fails unless both levels end SIGNOFF PASS and every check passes
    * - ``make check-floorplan``
      - the floorplan and scan check on both placed levels
    * - ``make ci-flow``
