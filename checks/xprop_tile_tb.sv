@@ -5,7 +5,7 @@ module xprop_tile_tb;
 
   localparam real CORE_PERIOD = 0.87;
   localparam real RING_PERIOD = 10.0;
-  localparam int CONTROLS = 10;
+  localparam int CONTROLS = 11;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -29,7 +29,7 @@ module xprop_tile_tb;
     .eng_s_tready       (control[0]),
     .eng_m_tvalid       (control[1]),
     .eng_m_tready       (1'b1),
-    .eng_m_tlast        (),
+    .eng_m_tlast        (control[10]),
     .ctl_producer_map   (16'h0000),
     .ctl_grant_valid    (1'b0),
     .ctl_segment_request(control[2]),
@@ -45,10 +45,9 @@ module xprop_tile_tb;
     .ring_out_valid     (control[9])
   );
 
-  // TLAST, like the data, carries meaning only while TVALID is high, so it is not judged.
   string names [CONTROLS] = '{"eng_s_tready", "eng_m_tvalid", "ctl_segment_request",
                               "ctl_unit_valid", "ctl_credit", "ctl_free_valid", "ctl_hop_done_valid",
-                              "ctl_error_valid", "xbar_tx_valid", "ring_out_valid"};
+                              "ctl_error_valid", "xbar_tx_valid", "ring_out_valid", "eng_m_tlast"};
 
   `include "xprop_check.svh"
 

@@ -5,7 +5,7 @@ module xprop_top_tb;
 
   localparam real CORE_PERIOD = 0.87;
   localparam real RING_PERIOD = 10.0;
-  localparam int CONTROLS = 19;
+  localparam int CONTROLS = 27;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -22,8 +22,7 @@ module xprop_top_tb;
   wire desc_ready;
   wire cmpl_valid;
   wire ring_out_valid;
-  // TLAST, like the data, carries meaning only while TVALID is high, so it is not judged.
-  wire [CONTROLS-1:0] control = {ring_out_valid, cmpl_valid, desc_ready, m_tvalid, s_tready};
+  wire [CONTROLS-1:0] control = {ring_out_valid, cmpl_valid, desc_ready, m_tlast, m_tvalid, s_tready};
 
   acd_top dut (
     .core_clk      (core_clk),
@@ -85,10 +84,11 @@ module xprop_top_tb;
     for (int engine = 0; engine < 8; engine++) begin
       names[engine] = $sformatf("eng%0d_s_tready", engine);
       names[8 + engine] = $sformatf("eng%0d_m_tvalid", engine);
+      names[16 + engine] = $sformatf("eng%0d_m_tlast", engine);
     end
-    names[16] = "desc_ready";
-    names[17] = "cmpl_valid";
-    names[18] = "ring_out_valid";
+    names[24] = "desc_ready";
+    names[25] = "cmpl_valid";
+    names[26] = "ring_out_valid";
   end
 
   `include "xprop_check.svh"

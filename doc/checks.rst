@@ -118,11 +118,8 @@ reset register of either domain, every output below is sampled at each falling e
      - ``engN_s_tready``, ``engN_m_tvalid`` and ``engN_m_tlast`` of all eight
        engines, ``desc_ready``, ``cmpl_valid``, ``ring_out_valid``
 
-This check fails on the present RTL. ``eng_m_tlast`` is unknown from power-up until
-the first beat leaves, at both levels and in the RTL and the netlists, because it is a
-bit of the egress slice's data register, which has no reset. Every other output is
-known at every sample. In a copy of ``acd_egress`` with ``eng_m_tlast`` ANDed with
-``eng_m_tvalid``, both levels passed.
+The egress slice's data register has no reset, so ``eng_m_tlast`` is gated with
+``eng_m_tvalid`` and is low until the first beat leaves.
 
 Vt mix
 ------

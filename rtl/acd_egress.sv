@@ -1,8 +1,8 @@
 // Stream to the consumer engine, from the receive FIFO through the port register slice
 //
-// TID, TKEEP and TLAST are rebuilt from each beat's tag. When the engine takes a beat,
-// the last beat of a segment frees the segment at the top, and the hop's TLAST beat marks
-// the hop done.
+// TID, TKEEP and TLAST are rebuilt from each beat's tag, and TLAST is low while TVALID is.
+// When the engine takes a beat, the last beat of a segment frees the segment at the top, and
+// the hop's TLAST beat marks the hop done.
 
 module acd_egress
   import acd_pkg::*;
@@ -74,8 +74,13 @@ module acd_egress
     .out_data (slice_data)
   );
 
-  assign {eng_m_tid, eng_m_tlast, eng_m_tkeep, beat_hop, beat_segment_end, beat_source_tile, beat_segment,
+  // The slice's data word has no reset, so TLAST is gated with TVALID: it is low, and known, from
+  // reset until the first beat.
+  logic beat_last;
+
+  assign {eng_m_tid, beat_last, eng_m_tkeep, beat_hop, beat_segment_end, beat_source_tile, beat_segment,
           eng_m_tdata} = slice_data;
+  assign eng_m_tlast = beat_last & slice_valid;
   assign eng_m_tvalid = slice_valid;
   assign taken = slice_valid & eng_m_tready;
 
