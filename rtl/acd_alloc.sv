@@ -49,12 +49,6 @@ module acd_alloc
   localparam int PAIRS = NUM_TILES * (NUM_TILES - 1) / 2;
   localparam int ENTRIES = NUM_CHAINS * MAX_HOPS;
 
-  // A tile that got a grant sits out the next four cycles of stage one. Its request is registered
-  // in the tile and again here, so without the pause it could be granted again before its request
-  // falls. The tile has room for two grants beyond the level at which it stops asking.
-  localparam int HOLDOFF_CYCLES = 4;
-  localparam int HOLDOFF_BITS = $clog2(HOLDOFF_CYCLES + 1);
-
   function automatic logic [NUM_TILES-1:0] lowest_tile(input logic [NUM_TILES-1:0] bits);
     logic [NUM_TILES-1:0] below;
     below[0] = 1'b0;
@@ -137,7 +131,6 @@ module acd_alloc
 
   logic [NUM_TILES-1:0][SEGMENTS-1:0] free_map;
   logic [NUM_TILES-1:0][SEGMENTS-1:0] freed;
-  logic [NUM_TILES-1:0][HOLDOFF_BITS-1:0] holdoff;
   logic [NUM_TILES-1:0] tile_mask;
   logic [NUM_TILES-1:0] candidate;
   logic [NUM_TILES-1:0] pick;
@@ -163,8 +156,12 @@ module acd_alloc
 
   // stage one: pick a tile
   //
-  // Whether a map has a free segment is registered a cycle ahead. The only map that can have lost
-  // a segment since then is that of the tile granted at the last edge, and that tile is held off.
+  // Whether a map has a free segment is registered from the map as it is loaded, after stage two's
+  // clear, so a tile that holds no free segment is never picked. A tile's request is registered in
+  // the tile and again here, and the tile counts a grant two edges after stage two, so a pick sees
+  // the tile's queue as it stood before the grants of the two picks before it. The tile asks
+  // while fewer than four segments are queued, so with those two and this one it holds at most
+  // six, which its queue has room for.
   logic [NUM_TILES-1:0] pick_above;
   logic [NUM_TILES-1:0] has_free;
 
@@ -173,14 +170,14 @@ module acd_alloc
       has_free <= '0;
     end else begin
       for (int t = 0; t < NUM_TILES; t++) begin
-        has_free[t] <= |free_map[t];
+        has_free[t] <= |(free_map[t] & ~taken_segment[t]) || |freed[t];
       end
     end
   end
 
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
-      candidate[t] = request_q[t] && has_free[t] && holdoff[t] == '0;
+      candidate[t] = request_q[t] && has_free[t];
     end
     if (|(candidate & tile_mask)) begin
       pick = lowest_tile(candidate & tile_mask);
@@ -239,15 +236,9 @@ module acd_alloc
       free_map <= '1;
       grant_valid <= '0;
       grant_segment <= '0;
-      holdoff <= '0;
     end else begin
       for (int t = 0; t < NUM_TILES; t++) begin
         free_map[t] <= (free_map[t] & ~taken_segment[t]) | freed[t];
-        if (pick_valid_q && pick_q[t]) begin
-          holdoff[t] <= HOLDOFF_BITS'(HOLDOFF_CYCLES);
-        end else if (holdoff[t] != '0) begin
-          holdoff[t] <= holdoff[t] - 1'b1;
-        end
       end
       grant_valid <= pick_q & {NUM_TILES{pick_valid_q}};
       grant_segment <= picked_segment;

@@ -64,7 +64,14 @@ module acd_ingress
 
   localparam int BEAT_BITS = TID_BITS + 1 + KEEP_BITS + DATA_BITS;
   localparam int SKID_BEATS = 4;
-  localparam int QUEUE_SEGMENTS = 4;
+  localparam int QUEUE_SEGMENTS = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_SEGMENTS);
+  localparam int COUNT_BITS = QUEUE_BITS + 1;
+
+  // The tile asks for segments while fewer than four are queued. The first grant after a pop
+  // reaches the count about six cycles later, and four segments cover that with jobs of two beats.
+  // A pick sees the request of three cycles before, so up to six can be queued.
+  localparam int REQUEST_LEVEL = 4;
 
   typedef struct packed {
     logic [1:0] bank;
@@ -159,10 +166,10 @@ module acd_ingress
 
   // granted segments
   logic [4:0] queue_q [QUEUE_SEGMENTS];
-  logic [1:0] queue_head_q;
-  logic [1:0] queue_tail_q;
-  logic [2:0] queue_count_q;
-  logic [2:0] queue_count_next;
+  logic [QUEUE_BITS-1:0] queue_head_q;
+  logic [QUEUE_BITS-1:0] queue_tail_q;
+  logic [COUNT_BITS-1:0] queue_count_q;
+  logic [COUNT_BITS-1:0] queue_count_next;
   logic       queue_pop;
   logic       segment_request_q;
 
@@ -266,7 +273,7 @@ module acd_ingress
 
   // grant queue
   assign queue_pop = store & ~open_q;
-  assign queue_count_next = queue_count_q + 3'(grant_valid_q) - 3'(queue_pop);
+  assign queue_count_next = queue_count_q + COUNT_BITS'(grant_valid_q) - COUNT_BITS'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -282,7 +289,7 @@ module acd_ingress
         queue_head_q <= queue_head_q + 1'b1;
       end
       queue_count_q <= queue_count_next;
-      segment_request_q <= queue_count_next < 3'd2;
+      segment_request_q <= queue_count_next < COUNT_BITS'(REQUEST_LEVEL);
     end
     if (grant_valid_q) begin
       queue_q[queue_tail_q] <= grant_segment_q;
@@ -429,6 +436,10 @@ module acd_ingress
   // Check. A unit reported ahead of its second beat has that beat written in the next cycle.
   a_ahead_written : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
       !(ahead_q && !first_go));
+
+  // Check. Grants in flight when the request falls leave at most six segments queued.
+  a_queue_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+      !(queue_count_next > COUNT_BITS'(REQUEST_LEVEL + 2)));
 
   // format errors
   logic       error_valid_q;

@@ -1645,7 +1645,7 @@ module acd_tb;
       ring_expect(1, tile_node(t), REG_STATUS, 16'h0001, RING_STATUS_OK, 16'h0001);
       ring_expect(0, tile_node(t), REG_STATUS, '0, RING_STATUS_OK, 16'h0000);
       ring_read(tile_node(t), REG_HELD, data);
-      if (data > 4) fail($sformatf("tile %0d HELD %0d while idle", t, data));
+      if (data < 4 || data > 6) fail($sformatf("tile %0d HELD %0d while idle", t, data));
       ring_expect(1, tile_node(t), REG_HELD, 16'h0F0F, RING_STATUS_OK, 16'h0F0F);
     end
     ring_expect(0, NODE_TOP, REG_REJECTED, '0, RING_STATUS_OK, 16'h0001);
@@ -1754,13 +1754,15 @@ module acd_tb;
     post(job);
     cycles(500);
     if (engine[0].has_work()) fail("engine 0 could not place 320 beats with its consumer stalled");
+    // The stalled consumer's credits let fewer units out than a segment holds, so all ten
+    // segments still count, on top of the four to six spare ones.
     ring_read(tile_node(0), REG_HELD, data);
-    if (data < 9 || data > 14) fail($sformatf("tile 0 HELD %0d with ten segments written and unread", data));
+    if (data < 14 || data > 16) fail($sformatf("tile 0 HELD %0d with ten segments written and unread", data));
     ring_expect(0, NODE_TOP, REG_ACTIVE, '0, RING_STATUS_OK, 16'h0008);
     engine[3].ready_low = 0;
     wait_idle(5000);
     ring_read(tile_node(0), REG_HELD, data);
-    if (data > 4) fail($sformatf("tile 0 HELD %0d after the job drained", data));
+    if (data < 4 || data > 6) fail($sformatf("tile 0 HELD %0d after the job drained", data));
     ring_expect(0, NODE_TOP, REG_ACTIVE, '0, RING_STATUS_OK, 16'h0000);
     for (int node = 0; node <= 8; node++) begin
       ring_expect(0, node, REG_SCRATCH, '0, RING_STATUS_OK, scratch[node]);
@@ -2113,6 +2115,109 @@ module acd_tb;
     end
   endtask
 
+  // One producer and one consumer, with short jobs back to back, so the producer's tile closes a
+  // segment every few beats and needs a new grant just as often.
+  task automatic test_lone_producer();
+    int producer;
+    int consumer;
+    int jobs;
+    int beats;
+    int total;
+    int limit;
+    string name;
+    longint offered_base;
+    longint taken_base;
+    longint delivered_base;
+    longint offered;
+    longint first_cycle;
+    longint last_in_cycle;
+    longint last_out_cycle;
+    longint span;
+    longint stalled;
+    longint gaps;
+    producer = 2;
+    consumer = 5;
+    jobs = 300;
+    beats = 3;
+    void'($value$plusargs("beats=%d", beats));
+    if (beats < 1) begin
+      fail($sformatf("lone_producer needs +beats of 1 or more, got %0d", beats));
+      return;
+    end
+    total = jobs * beats;
+    name = $sformatf("lone%0d", beats);
+
+    engines_defaults();
+    clear_groups();
+    add_group(1, producer, consumer, 0, 0);
+    length_min = beats;
+    length_max = beats;
+
+    // The first beat of a job can move four cycles after its descriptor is taken, the earliest the
+    // tile accepts, rather than after the usual eight. With jobs of one or two beats all 16 chain ids
+    // are in flight, and the longer wait leaves the producer idle.
+    generator_start_delay = 3;
+
+    offered_base = port_offered[producer];
+    taken_base = port_in_beats[producer];
+    delivered_base = port_out_beats[consumer];
+    offered = 0;
+    first_cycle = -1;
+    last_in_cycle = -1;
+    last_out_cycle = -1;
+    limit = 8 * total + 5000;
+
+    // producer port as the monitors count it
+    fork
+      run_generator(jobs, limit);
+      for (int waited = 0; waited < limit && last_out_cycle < 0; waited++) begin
+        @(negedge core_clk);
+        if (first_cycle < 0 && port_offered[producer] != offered_base) begin
+          first_cycle = cycle;
+        end
+        if (last_in_cycle < 0 && port_in_beats[producer] - taken_base == total) begin
+          last_in_cycle = cycle;
+          offered = port_offered[producer] - offered_base;
+        end
+        if (port_out_beats[consumer] - delivered_base == total) begin
+          last_out_cycle = cycle;
+        end
+      end
+    join
+    wait_idle(5000);
+    if (first_cycle < 0 || last_in_cycle < 0 || last_out_cycle < 0) begin
+      fail($sformatf("%s: %0d of %0d beats taken from engine %0d and %0d delivered to engine %0d", name,
+                     port_in_beats[producer] - taken_base, total, producer,
+                     port_out_beats[consumer] - delivered_base, consumer));
+      return;
+    end
+
+    span = last_in_cycle - first_cycle + 1;
+    stalled = offered - total;
+    gaps = span - offered;
+    $display("FIGURE %s_cycles %0d", name, last_out_cycle - first_cycle + 1);
+    $display("FIGURE %s_tready_low_cycles %0d", name, stalled);
+    $display("FIGURE %s_tvalid_low_cycles %0d", name, gaps);
+
+    // Without a steady stream from the producer a clean TREADY proves nothing.
+    if (gaps != 0) begin
+      fail($sformatf("%s: engine %0d left TVALID low in %0d of %0d cycles, so the test did not keep it busy",
+                     name, producer, gaps, span));
+    end
+    if (beats >= 2 && stalled != 0) begin
+      fail($sformatf("%s: engine %0d saw TREADY low in %0d of %0d cycles while it offered %0d jobs of %0d beats back to back",
+                     name, producer, stalled, span, jobs, beats));
+    end
+
+    // One-beat jobs need a segment every cycle, twice the grant rate, so they go at one every two
+    // cycles. The 10 cycles on top cover the start, where the first new grant takes about four
+    // cycles through the request and grant registers.
+    if (beats == 1 && span > 2 * jobs + 10) begin
+      fail($sformatf("%s: engine %0d took %0d cycles for %0d one-beat jobs, more than %0d",
+                     name, producer, span, jobs, 2 * jobs + 10));
+    end
+  endtask
+
   // run
 
   initial begin : core_clock
@@ -2170,6 +2275,7 @@ module acd_tb;
       "ring_reset": test_ring_reset();
       "alignment": test_alignment();
       "deadlock": test_deadlock();
+      "lone_producer": test_lone_producer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
