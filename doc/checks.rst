@@ -301,7 +301,7 @@ survivor and found no legal input that shows it:
    * - ``acd_alloc``, round-robin mask of the segment grants
      - It only changes which tile is served first after a cycle in which no
        tile asked, which delays a grant by about two cycles. Each tile keeps
-       up to four granted segments, so no rate or order the specification
+       four granted segments in hand, so no rate or order the specification
        defines changes.
 
 These stay as survivors, and the design was not changed to remove them.

@@ -10,8 +10,9 @@ then corrected.
 Rows R1 to R10 come from that first review. The corrected plan was then
 reviewed again in the same way. Rows S1 to S5 come from that second review,
 whose cases were found by reading and worked by hand, with nothing run. Rows
-I1 to I5 were found during implementation, by the protocol models, while
-the testbench was written and in the layout's timing. The last column names the run that must pass before a row is closed. Runs written
+I1 to I6 were found during implementation, by the protocol models, while
+the testbench was written, in the layout's timing and in a trial run of a
+lone producer. The last column names the run that must pass before a row is closed. Runs written
 ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -79,7 +80,8 @@ the testbench was written and in the layout's timing. The last column names the 
        a quarter, and a short job still takes a whole segment.
      - minor
      - Figure corrected. A job needs at least 16 beats (512 bytes) for one
-       beat per cycle, and each tile keeps two granted segments in hand.
+       beat per cycle, and each tile keeps four granted segments in hand
+       (see I6).
      - ``+test=rate`` (jobs of 16 and 17 beats on all eight producers at one
        beat per cycle)
    * - R6
@@ -158,9 +160,9 @@ the testbench was written and in the layout's timing. The last column names the 
        its port stalled for good. Reusing the chain id would have taken the
        old tail as new data, and the consumer did not get TLAST.
      - serious
-     - The chain stays active. The ingress discards the job's beats through
-       TLAST with TREADY high and writes a null TLAST beat for the consumer.
-       The chain completes with status 4 when all its hops are done.
+     - The ingress discards the job's beats through TLAST with TREADY high,
+       whatever is posted meanwhile, and writes a null TLAST beat for the
+       consumer. The chain completes with status 4 when all its hops are done.
      - ``+test=format``
    * - S3
      - The engine ordering rules allowed a deadlock when one engine is first
@@ -237,6 +239,19 @@ the testbench was written and in the layout's timing. The last column names the 
        compared in the check cycle, beside the chain lookup. The status
        comes on the same cycle.
      - ``+test=descriptors``; flat timing and the flow's hold at FF, run r18
+   * - I6
+     - Found by a trial of a lone producer. A granted tile sat out four cycles
+       of stage one, in place of an exact free-map flag, so a tile asking
+       alone got one grant every six cycles. Jobs of 3 beats took about 1800
+       cycles for 300 jobs, with TREADY low in 891. With the pause gone, jobs
+       of 2 beats still stalled two cycles at the start of a burst, because
+       two segments in hand ran out before the first new grant arrived.
+     - serious
+     - Stage one takes the free-map flag after stage two's clear, with no
+       pause. The tile asks while fewer than four segments are queued and
+       has room for eight.
+     - ``+test=lone_producer`` with jobs of 3, 2 and 1 beats; ingress
+       assertion that at most six segments are queued
 
 The first review also checked and found sound that the credit rule cannot
 overflow the receive FIFO at any depth from 2 to 10, that the bank rows fill to

@@ -79,8 +79,8 @@ and ``desc_ready`` are both high. Firmware must hold ``desc_valid`` and
      - ignored
 
 Engine fields beyond ``count`` are ignored. A descriptor is rejected, and
-queues an error completion at once without making any chain active, in the
-first of these cases that applies:
+queues an error completion without making any chain active, in the first of
+these cases that applies:
 
 1. count is 0 (status 1, short chain);
 2. the chain id is active (status 2, chain busy);
@@ -88,15 +88,24 @@ first of these cases that applies:
    1``) or twice among the consumers (engine1 to engine ``count``) (status 3,
    engine repeated).
 
+With no other completion waiting, a rejection's completion can be taken at
+the fifth rising edge after the one that took the descriptor.
+
 An engine may be the consumer and the producer of neighbouring hops (that is
 its normal place in the middle of a chain), and the first and last engine may
 be the same.
 
-A descriptor that is accepted makes its chain active at once. No port is
-reserved. ``desc_ready`` is low while the number of active chains plus the
-number of completions waiting in the completion queue is 16, so a full chain
-table holds ``desc_ready`` low rather than rejecting. The queue therefore
-always has room for every completion that can arise.
+A descriptor that is accepted makes its chain active at the next rising edge,
+and ACTIVE shows it from then on. The chain's producer tiles learn of it later
+(see Engine streams into the block). No port is reserved.
+
+The block counts each descriptor from the edge that takes it to the edge that
+takes its completion. The count therefore covers the descriptor being
+checked, the active chains and the completions waiting in the completion
+queue. ``desc_ready`` is high while that count, as it stands after the
+previous edge, is below 16, so a full chain table holds ``desc_ready`` low
+rather than rejecting. The queue therefore always has room for every
+completion that can arise.
 
 Completions
 ~~~~~~~~~~~
@@ -124,11 +133,15 @@ are both high. ``cmpl_data`` is stable while ``cmpl_valid`` waits.
      - the descriptor's tag
 
 A chain completes when, for every one of its hops, the consumer has taken the
-hop's TLAST beat. Its completion is then queued, with status 4 if its
-producer streams broke the format rules below at any hop, else 0, and the
-chain id becomes free in the same cycle. Completions leave in the order in
-which they were queued. Where several are queued in one cycle their order is
-free, so a testbench should match completions by chain id and tag.
+hop's TLAST beat, which for a hop with a format error is the null TLAST beat
+that the tile writes (see Stream format errors). Its completion is then
+queued, with status 4 if its producer streams broke the format rules below at
+any hop, else 0, and the chain id becomes free in the same cycle. With no
+other completion waiting, the completion can be taken at the sixth rising
+edge after the one at which the last of these TLAST beats was taken.
+Completions leave in the order in which they were queued. Where several are
+queued in one cycle their order is free, so a testbench should match
+completions by chain id and tag.
 
 Engine streams into the block (``engN_s_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,17 +152,23 @@ aligned: every beat is full (``tkeep`` all ones) except the ``tlast`` beat,
 whose ``tkeep`` is a run of ones from byte 0, and may be all zeros (a null
 TLAST beat).
 
-The tile of engine ``N`` accepts a beat with ``tid = c`` when chain ``c`` is
-active, names engine ``N`` as a producer, and the tile has not yet taken that
-hop's TLAST. Beats for any other ``tid`` are held: at most two of them enter
-the port's register slice, ``tready`` then stays low, and the tile's STATUS
-register records it. They move once a matching chain is posted.
-Firmware must therefore post a chain before its first engine starts emitting.
+The tile of engine ``N`` accepts a beat with ``tid = c`` once chain ``c``'s
+producer-map bit has reached the tile, three cycles after the descriptor is
+taken, and until the tile has taken that hop's TLAST. The bit is set only for
+a chain that names engine ``N`` as a producer. A beat that moves at the port
+four or more cycles after its descriptor was taken finds the bit in place.
+Other beats are held: at most two of them enter the port's register slice,
+``tready`` then stays low, and the tile's STATUS register records it. They
+move once the bit of a matching chain reaches the tile, and nothing is lost.
+Firmware should therefore post a chain at least three cycles before its first
+engine raises ``tvalid`` for it, or the first beats wait and set STATUS
+bit 0.
 
 Between jobs there is no gap: the beat after a TLAST may belong to the next
-job (another chain) and is taken in the next cycle if that chain is active.
-``tready`` is otherwise high whenever the tile has staging space. With the
-steady read rate of one consumer it does not fall.
+job (another chain) and is taken in the next cycle if that chain's bit is in
+the tile's producer map. ``tready`` is otherwise high whenever the tile holds
+a granted segment that it can write. With the steady read rate of one
+consumer it does not fall.
 
 Block streams to engines (``engN_m_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,10 +184,11 @@ which the credit unit knows from the producer's report of that unit, so
 back-to-back hops leave no gap at the port.
 
 ``tvalid`` and the beat stay stable until the beat is taken, whatever
-``tready`` does. ``tdata``, ``tkeep``, ``tlast`` and ``tid`` carry meaning
-only while ``tvalid`` is high, and may be unknown before the first beat after
-a reset. Every stream port has a two-entry register slice beside its
-pins, so a port moves one beat per cycle while ``tready`` is held high.
+``tready`` does. ``tdata``, ``tkeep`` and ``tid`` carry meaning only while
+``tvalid`` is high, and may be unknown before the first beat after a reset.
+``tlast`` is low while ``tvalid`` is low, from reset on. Every stream port
+has a two-entry register slice beside its pins, so a port moves one beat per
+cycle while ``tready`` is held high.
 
 Rules for the engines
 ~~~~~~~~~~~~~~~~~~~~~
@@ -195,6 +215,9 @@ consumer waits for the earlier one. Rule 4 matters for a chain whose first
 and last engine are the same (A, B, A): an engine that served one side at a
 time would stop once its own segments and the other tile's FIFO are full,
 which at full size happens for jobs of about 64 KB and more.
+
+Apart from these rules, an engine may emit a job before, while or after it
+takes that job's input.
 
 Throughput
 ~~~~~~~~~~
@@ -242,11 +265,18 @@ The data flit of a write request holds the value. In a read request it is
 ignored. Nodes are passed in the order top, tile 0, 1, 2, 3, 7, 6, 5, 4, each
 adding one cycle. A node forwards every flit that is not a request addressed
 to it. It removes a request addressed to it, performs the access, and sends a
-response packet (header with response set and the status, then the read data,
-or the written value for a write) from its own place on the ring. Only one
-request may be outstanding: firmware must see the response at ``ring_out``
-before it sends the next request. A request for node 9 to 15 comes back with
-the response bit clear.
+response packet from its own place on the ring. The response header repeats
+the request's write bit, node and address, with bit 15 set and the status,
+and the data flit carries the read data, or the written value for a write.
+Only one request may be outstanding. Firmware sends the next request once
+both flits of the response have left ``ring_out``. A request for node 9 to 15
+comes back with the response bit clear.
+
+Counted from the rising edge at which the request header moves at
+``ring_in`` to the one at which the response header moves at ``ring_out``, a
+response takes at most 12 ``ring_clk`` cycles for ID and at most 15 for any
+other address, whatever the node. The figure of 15 assumes that ``core_clk``
+runs at least three times as fast as ``ring_clk``.
 
 .. list-table:: Top registers (node 0)
    :header-rows: 1
@@ -298,18 +328,28 @@ the response bit clear.
    * - 0x02
      - STATUS
      - read, write one to clear
-     - bit 0: a beat was held because its TID names no active chain that
-       waits for this producer (none is posted, or its TLAST was already
-       taken); bit 1: a stream format error was seen
+     - bit 0: a beat was held because its TID named no chain in the tile's
+       producer map that waits for this producer (none posted, its bit not
+       yet at the tile, or its TLAST already taken); bit 1: a stream format
+       error was seen; bits 15:2 read 0
    * - 0x03
      - HELD
      - read
      - segments granted to the tile and not yet read out; with no traffic it
-       counts the granted segments that wait to be written (two to four)
+       counts the granted segments that wait to be written (four to six)
 
-Other addresses answer with status 2 and data 0. A response with status 1
-carries 0 for a read and the written value for a write. Writes to read-only
+Every register but ID is in the core domain. A core reset clears it (DEPTH,
+a constant, aside) and a ring reset leaves it unchanged. While the core is in
+reset, every address but ID answers with status 1, and a response with status
+1 carries 0 for a read and the written value for a write. Other addresses
+answer with status 2 and data 0, for a write too. Writes to read-only
 registers are ignored and answer with status 0.
+
+STATUS sets a bit at the ``core_clk`` edge at which the tile takes the bad
+beat from the port's register slice (bit 1) or first finds a beat held there
+(bit 0). When the tile has taken every earlier beat, that is the edge after
+the beat moves at the port, provided for bit 1 that the tile holds a granted
+segment that it can write. An event in the cycle of its clear sets the bit.
 
 Access to core registers crosses to ``core_clk`` by a four-phase handshake
 through two-flop synchronizers. The ring side raises a request and holds it;
@@ -333,12 +373,14 @@ byte 0. The tile then:
 2. writes a null TLAST beat in their place, so the consumer receives a
    job that ends early with ``tkeep`` zero on its last beat (its data is
    that of the bad beat and carries no meaning);
-3. marks the chain, which stays active until every hop has finished, and
-   completes with status 4.
+3. marks the chain, which completes with status 4.
 
 The consumer engine then ends its own job normally, and later hops run as
-usual. The chain id cannot be reused before the completion, so the discarded
-tail is never taken as another job's data.
+usual. The chain completes once each consumer has taken its hop's TLAST beat,
+the null one included, and that can be before the producer has sent the
+discarded tail's TLAST. The tile discards the tail through that TLAST
+whatever is posted meanwhile, so the tail is never taken as another job's
+data, even when the chain id is used again.
 
 Resets
 ------
@@ -374,9 +416,11 @@ input is sampled high, and ``E1``, ``E2``, ``E3`` the edges after it. Let
 From ``F3`` to ``E2`` the domain's ready and valid outputs are low, so no
 handshake completes while the logic behind a port is in reset.
 
-A ring access to a core register that arrives within four ``ring_clk``
-cycles after the core's ``E3`` may still answer with status 1, because the
-core's reset state reaches the ring side through a synchronizer.
+The core's reset state reaches the ring side through a synchronizer, and a
+request takes one ``ring_clk`` cycle per node to reach its node. An access to
+a core register whose request header enters ``ring_in`` from ten
+``ring_clk`` cycles before to four after the core's ``E3`` may therefore
+answer either with status 1 or normally.
 
 A core reset alone clears every active chain, every staged segment, the
 credits, the completion queue and the core-domain registers. Engines must be
@@ -426,9 +470,10 @@ level boundary in one cycle.
      - strap, the tile's index
    * - ``ctl_producer_map[15:0]``
      - in
-     - bit ``c`` is set while chain ``c`` is active and names this tile's
-       engine as a producer; it is low for at least one cycle between two
-       chains of the same id
+     - bit ``c`` is set while chain ``c`` names this tile's engine as a
+       producer, from the cycle given in Engine streams into the block until
+       the cycle after the chain completes; it is low for at least one cycle
+       between two chains of the same id
    * - ``ctl_producer_hop[31:0]``
      - in
      - two bits for each chain: the hop of which the tile is producer
@@ -437,8 +482,8 @@ level boundary in one cycle.
      - a segment granted to the tile; the tile takes every grant
    * - ``ctl_segment_request``
      - out
-     - high while the tile holds fewer than two granted segments that it has
-       not started to write; the tile has room for four
+     - high while the tile holds fewer than four granted segments that it has
+       not started to write; the tile has room for eight
    * - ``ctl_unit_valid``, ``ctl_unit[7:0]``
      - out
      - a unit became readable (``unit_report_t``: chain, hop, last unit of
@@ -484,9 +529,11 @@ consumer, is issued at least two cycles later, after a single unit at least
 one cycle later, also across a change of hop or producer. Every path through
 the crossbar has the same number of registers, so these spacings hold at every
 crossbar output and two producers never meet there. A single unit always ends
-its hop. ``ctl_segment_request`` is registered, so a tile can receive one grant
-after it falls. A producer-map bit reaches the tile three cycles after its
-descriptor is taken, and beats offered earlier are held.
+its hop. ``ctl_segment_request`` is registered in the tile and again at the
+top, so a tile can still receive two grants after it falls. The ingress
+registers the producer map once more before it uses it, so a beat is held
+unless it moves at the port at least one cycle after its bit rises at the
+tile's pins.
 
 Reads always win a bank. The ingress catches up on a delayed beat by writing
 two beats to two free banks in one cycle. The credit unit keeps one count for

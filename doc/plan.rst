@@ -31,13 +31,14 @@ compressed output and the encrypt tile delivers it. A tile in the middle of a
 chain therefore works on both sides at once, consumer on its egress and
 producer on its ingress.
 
-The producer's ingress accepts a beat when its TID names an active chain in
-which the tile's engine is a producer. It writes the beat into a segment that
-the allocator has granted to the tile and tags the segment with the chain and
-hop. Segment ``s`` keeps beat ``b`` in bank ``b mod 4`` at row ``8 s + b / 4``,
-so the 32 segments fill the 256 rows of each bank. A unit (two beats, or one
-beat at the end of a hop) is reported to the top as soon as its last beat is
-written.
+The producer's ingress accepts a beat when its TID names a chain in the
+tile's producer map, which holds the active chains in which the tile's engine
+is a producer and reaches the tile three cycles after each descriptor. It
+writes the beat into a segment that the allocator has granted to the tile and
+tags the segment with the chain and hop. Segment ``s`` keeps beat ``b`` in
+bank ``b mod 4`` at row ``8 s + b / 4``, so the 32 segments fill the 256 rows
+of each bank. A unit (two beats, or one beat at the end of a hop) is reported
+to the top as soon as its last beat is written.
 
 The credit unit at the top chooses which unit each producer tile reads next and
 sends it as ``ctl_read``. The producer's reader fetches the beats from two
@@ -209,13 +210,17 @@ one beat per cycle on all eight producers at once is therefore 16 beats
 (512 bytes). Longer jobs need at most ``ceil(B / 32)`` grants in ``B`` cycles,
 which is within the rate for any ``B >= 16``.
 
-A tile asks (``ctl_segment_request``) while it holds fewer than two granted
-segments that it has not started. The wait for a grant is at most 16 cycles of
-round robin plus about four cycles of request and grant registers. With
-16-beat jobs a tile starts a segment every 16 cycles, so one segment in hand
-would run out before the next grant arrives, while two cover about 32 cycles.
-Grants already in flight when the request falls still arrive, so the tile has
-room for four.
+A tile asks (``ctl_segment_request``) while it holds fewer than four granted
+segments that it has not started. The request passes a register in the tile
+and one at the top, and the tile counts a grant two cycles after stage two, so
+the first grant after a pop reaches the tile's count about six cycles later.
+With one tile asking, jobs of 2 beats use three segments in that time, so four
+in hand let them enter with no gap (jobs of 1 beat enter at one every two
+cycles, the grant rate). With all eight asking, the wait is at most 16 cycles
+of round robin on top, and four segments cover 64 cycles of 16-beat jobs.
+Stage one sees a request as it stood three cycles earlier, so two more grants
+can follow the one that fills the fourth place, and the tile has room for
+eight.
 
 Order and completion
 ~~~~~~~~~~~~~~~~~~~~
@@ -244,9 +249,12 @@ Stream format errors
 A beat with a bad TKEEP does not end the chain. The ingress discards the rest
 of the job through its TLAST with TREADY high, so the engine port does not
 stall, and writes a null TLAST beat for the consumer in place of the tail.
-Later hops run as usual, and the chain completes with status 4 once all its
-hops are done. Because the chain id stays active until then, a discarded tail
-cannot be taken as the first data of a new chain with the same id.
+Later hops run as usual, and the chain completes with status 4 once the
+consumer of each hop has taken its TLAST beat, the null one included. That can
+happen before the producer has sent the tail's TLAST, so the chain id may
+already be in use again. The ingress therefore drops the tail through its
+TLAST whatever has been posted meanwhile, and a new chain with the same id
+never takes it as its first data.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -369,7 +377,8 @@ whose test enable is driven by ``scan_en``.
 Port budgets
 ~~~~~~~~~~~~
 
-Each output of both levels is driven from a register, and each input is
+Each output of both levels is driven from a register, through at most one
+gate (``eng_m_tlast`` is gated with ``eng_m_tvalid``), and each input is
 captured in a register close to its pin, so the external budget applies to one
 short path on our side.
 

@@ -39,7 +39,9 @@ written.
 
 Left out are beats (a unit moves as one message), different lengths within
 one chain, chain id reuse, rejected descriptors, format errors, resets and
-timing. Descriptors are posted before any stream starts, since a later post
+timing. The middle engine emits unit k only after taking unit k, as the
+testbench's engines do, so an engine that emits a job before taking its input
+is checked by neither. Descriptors are posted before any stream starts, since a later post
 only delays the engines it concerns. The unit report, credit return, segment
 free, hop done and grant are delivered in the step that sends them, because
 each only enables later work. With them in flight the run was still going at
@@ -154,8 +156,14 @@ Rules the models needed
 8. The first beat of a unit is in the transmit register two cycles after the
    tile control register holds the read, and the second beat three cycles
    after, which gives the 12-cycle round trip.
-9. ``ctl_segment_request`` is registered, so a tile can get one grant after it
-   falls and hold three granted segments that it has not started.
+9. ``ctl_segment_request`` is registered in the tile and again in the
+   allocator, and the tile counts a grant two edges after stage two, so a tile
+   can get two grants after its request falls. The RTL's tile asks while it
+   holds fewer than four granted segments that it has not started, and so
+   holds at most six. The cycle model's tile asks below two and registers the
+   request once, so it holds at most three, checked against a limit of four.
+   The RTL's bound of six is held by an assertion on the ingress grant queue,
+   which is on in every bench run.
 
 The FIFO never held more than ``XBAR_FIFO_DEPTH - 1`` units, and a credit
 start value of ``XBAR_FIFO_DEPTH`` passed both models too.
