@@ -79,10 +79,7 @@
    "+test=ring_reset",
    "+test=alignment",
    "+test=deadlock",
-   "+test=random +seed=3 +jobs=250 +max_length=12",
-   "+test=lone_producer",
-   "+test=lone_producer +beats=2",
-   "+test=lone_producer +beats=1"
+   "+test=random +seed=3 +jobs=250 +max_length=12"
   ],
   "instance": "dut.u_tile0"
  },

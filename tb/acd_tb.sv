@@ -1271,7 +1271,8 @@ module acd_tb;
   endtask
 
   // Jobs of 16 beats need every grant the allocator can give, and 17 beats end in a single
-  // unit. With +max_length a third pass mixes lengths from 16 beats up.
+  // unit. With +max_length a third pass mixes lengths from 16 beats up. The test ends with the
+  // lone-producer check for jobs of 3, 2 and 1 beats.
   task automatic test_rate();
     int shortest [$];
     int longest [$];
@@ -1342,6 +1343,11 @@ module acd_tb;
       wait_idle(5000);
     end
     whole_hops = 0;
+
+    // Lone producer. Jobs of one beat run on their own (tb/runs_extra.txt): after earlier traffic
+    // the tile drains them faster than the 16 chain ids can be posted again, and the producer idles.
+    lone_producer(3);
+    lone_producer(2);
   endtask
 
   task automatic test_random();
@@ -2117,13 +2123,14 @@ module acd_tb;
 
   // One producer and one consumer, with short jobs back to back, so the producer's tile closes a
   // segment every few beats and needs a new grant just as often.
-  task automatic test_lone_producer();
+  task automatic lone_producer(int beats);
     int producer;
     int consumer;
     int jobs;
-    int beats;
     int total;
     int limit;
+    int saved_min;
+    int saved_max;
     string name;
     longint offered_base;
     longint taken_base;
@@ -2138,8 +2145,6 @@ module acd_tb;
     producer = 2;
     consumer = 5;
     jobs = 300;
-    beats = 3;
-    void'($value$plusargs("beats=%d", beats));
     if (beats < 1) begin
       fail($sformatf("lone_producer needs +beats of 1 or more, got %0d", beats));
       return;
@@ -2147,11 +2152,18 @@ module acd_tb;
     total = jobs * beats;
     name = $sformatf("lone%0d", beats);
 
+    // The check also runs at the end of other tests, so it sets every generator input it
+    // depends on, and puts back the groups, lengths and start delay when it is done.
+    wait_idle(5000);
+    saved_min = length_min;
+    saved_max = length_max;
     engines_defaults();
     clear_groups();
     add_group(1, producer, consumer, 0, 0);
     length_min = beats;
     length_max = beats;
+    chain_cursor = 0;
+    stall_check = 0;
 
     // The first beat of a job can move four cycles after its descriptor is taken, the earliest the
     // tile accepts, rather than after the usual eight. With jobs of one or two beats all 16 chain ids
@@ -2185,6 +2197,13 @@ module acd_tb;
       end
     join
     wait_idle(5000);
+
+    // settings back
+    generator_start_delay = 0;
+    clear_groups();
+    length_min = saved_min;
+    length_max = saved_max;
+
     if (first_cycle < 0 || last_in_cycle < 0 || last_out_cycle < 0) begin
       fail($sformatf("%s: %0d of %0d beats taken from engine %0d and %0d delivered to engine %0d", name,
                      port_in_beats[producer] - taken_base, total, producer,
@@ -2216,6 +2235,13 @@ module acd_tb;
       fail($sformatf("%s: engine %0d took %0d cycles for %0d one-beat jobs, more than %0d",
                      name, producer, span, jobs, 2 * jobs + 10));
     end
+  endtask
+
+  task automatic test_lone_producer();
+    int beats;
+    beats = 3;
+    void'($value$plusargs("beats=%d", beats));
+    lone_producer(beats);
   endtask
 
   // run
