@@ -211,10 +211,10 @@ scan inputs were tied, the stitched top failed at those pins.
 Results
 -------
 
-The last run of the whole set read the routed layouts of run r18 (commit ``2b3d80c``),
-with the checks of commit ``44a6cab``, and took 1 min 49 s on 4 threads
-(``make -k checks``). Each check's netlist is the routed one, except the four-state
-runs, which read the RTL and the synthesized netlists, and the first equivalence runs.
+The last run of the whole set read the routed layouts of run r19 (commit ``3800c91``),
+with the checks of that commit, on 2 threads (``make -k checks``). Each check's
+netlist is the routed one, except the four-state runs, which read the RTL and the
+synthesized netlists, and the first equivalence runs.
 
 .. list-table::
    :header-rows: 1
@@ -224,33 +224,33 @@ runs, which read the RTL and the synthesized netlists, and the first equivalence
      - ``acd_tile`` (routed)
      - ``acd_top`` (routed)
    * - scan links and shift
-     - pass, 9,735 links; 8 chains of 1,206 or 1,207 flops and one of 72, under 1 s
-     - pass, 13,075 links; 16 chains of 5,631 to 5,636 flops and one of 649, 11 s
+     - pass, 9,758 links; 8 chains of 1,209 or 1,210 flops and one of 72, 2 s
+     - pass, 13,051 links; 16 chains of 5,641 to 5,646 flops and one of 649, 12 s
    * - values after reset, RTL and netlist
      - pass, under 1 s each
      - pass, under 1 s each
    * - Vt mix (logic instances)
-     - pass, 27,429 RVT and 3,507 LVT, no SLVT
-     - pass, 56,335 RVT and 31,491 LVT, no SLVT, and 275,767 RVT and 59,547 LVT
+     - pass, 27,375 RVT and 4,160 LVT, no SLVT
+     - pass, 56,697 RVT and 30,795 LVT, no SLVT, and 275,697 RVT and 64,075 LVT
        with the eight tiles
    * - clock trees, ``core_clk``
-     - fail, insertion 293.5 to 330.5 ps and skew 37.0 ps at SS, 177.4 to
-       215.3 ps and 38.0 ps at FF
-     - fail, insertion 656.6 to 703.6 ps and skew 46.9 ps at SS, 423.2 to
-       464.1 ps and 40.9 ps at FF. Across the hierarchy 52.5 ps at SS and
-       44.9 ps at FF, with the tiles' registers 0.3 ps (SS) and 2.4 ps (FF)
+     - fail, insertion 297.3 to 332.0 ps and skew 34.7 ps at SS, 181.2 to
+       213.7 ps and 32.5 ps at FF
+     - fail, insertion 667.3 to 729.2 ps and skew 61.9 ps at SS, 430.4 to
+       477.4 ps and 47.1 ps at FF. Across the hierarchy 67.5 ps at SS and
+       50.3 ps at FF, with the tiles' registers 12.4 ps (SS) and 8.3 ps (FF)
        later on average than the top's
    * - utilization and channels
-     - fail, 36.6% against 62%
-     - pass, six channels of 10.368 um (utilization 17.6%)
+     - fail, 37.0% against 62%
+     - pass, six channels of 10.368 um (utilization 17.7%)
    * - equivalence, synthesized netlist
-     - pass, 4 s
-     - pass, 10 s
+     - pass, 5 s
+     - pass, 13 s
    * - equivalence, routed netlist
      - pass, 5 s
-     - pass, 11 s
+     - pass, 15 s
 
-Flat timing of both levels together passed. Each mode and corner took 11 to 13 s.
+Flat timing of both levels together passed. Each mode and corner took 18 to 22 s.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +260,13 @@ Flat timing of both levels together passed. Each mode and corner took 11 to 13 s
      - Hold at SS
      - Hold at FF
    * - functional
-     - +13.3 ps, 0
-     - +21.2 ps
-     - +1.1 ps
+     - +4.8 ps, 0
+     - +18.0 ps
+     - +5.1 ps
    * - shift
-     - +1,814.9 ps, 0
-     - +21.2 ps
-     - +1.1 ps
+     - +1,945.9 ps, 0
+     - +18.0 ps
+     - +5.1 ps
 
 On the r17 layouts flat setup failed at -12.6 ps (total -251.4 ps), every failing path
 starting at an input port. The budgets of the top's ports count from the mean clock

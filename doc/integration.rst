@@ -88,11 +88,12 @@ the data it shifts; ``scan_chains.txt`` gives the order.
 State of the views
 ------------------
 
-The views of both levels come from the layouts of run r18. The tile's is
-signed off. The top's passed every check of the sign-off command in runs of
-parts, and its whole sign-off run has not been made yet. The top meets setup
-at SS by 11.9 ps and hold at FF by 5.4 ps by sign-off's slack check, and its
-engine, descriptor and bypass ports keep that margin against their budgets,
-which count from the mean clock arrival of the top's own registers.
+The views of both levels come from the layouts of run r19. The tile's is
+signed off. The top's whole sign-off run on this layout has not ended yet.
+By the flow's timer the top meets setup at SS by 8.6 ps and hold at FF by
+6.9 ps, and its engine, descriptor and bypass ports keep that margin against
+their budgets, which count from the mean clock arrival of the top's own
+registers. ``eng_m_tlast`` is low while ``eng_m_tvalid`` is low, from reset
+on, through one gate after its register.
 ``signoff/pending`` lists every open item and the README's table gives the
 figures and the run behind each.

@@ -290,3 +290,23 @@ row says sign-off. Overflow counts congested global-route edges.
      - 0 short of tracks
      - 0 by the router, sign-off DRC passed
      - 12,994
+   * - `r19_lone_tile_grants <r19_lone_tile_grants.rst>`__
+     - 3800c91
+     - acd_tile
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +4.7 (sign-off +35.6)
+     - 0
+     - +5.1 (sign-off +2.9)
+     - 11 edges short of tracks at global route
+     - 0 by the router, sign-off DRC passed
+     - 5,819
+   * - `r19_lone_tile_grants <r19_lone_tile_grants.rst>`__
+     - 3800c91
+     - acd_top
+     - GDS; whole sign-off not ended at this commit
+     - +8.6
+     - 0
+     - +6.9
+     - 0 short of tracks
+     - 0 by the router
+     - 13,065

@@ -1,24 +1,30 @@
 name,figure,value
 acd_tile,bench_cycles,8155
 acd_tile,bench_lagged_min_port_beats_per_kcycle,1000
+acd_tile,bench_lone2_cycles,615
+acd_tile,bench_lone2_tready_low_cycles,0
+acd_tile,bench_lone2_tvalid_low_cycles,0
+acd_tile,bench_lone3_cycles,915
+acd_tile,bench_lone3_tready_low_cycles,0
+acd_tile,bench_lone3_tvalid_low_cycles,0
 acd_tile,bench_min_port_beats_per_kcycle,1000
 acd_tile,bench_rate16_min_ingress_accept_permille,1000
 acd_tile,bench_rate16_min_port_beats_per_kcycle,1000
 acd_tile,bench_rate17_min_ingress_accept_permille,1000
 acd_tile,bench_rate17_min_port_beats_per_kcycle,1000
-acd_tile,cell_area_um2,5761.81
+acd_tile,cell_area_um2,5819.29
 acd_tile,core_area_um2,28293.4
 acd_tile,die_area_um2,28665.4
 acd_tile,excepted_endpoints,484
 acd_tile,exceptions,9
-acd_tile,hold_slack_ns,0.002154
+acd_tile,hold_slack_ns,0.002907
 acd_tile,max_delays_ns,10.87
 acd_tile,period_ns,0.87
-acd_tile,power_mw,76.829
-acd_tile,setup_slack_ns,0.050479
-acd_tile,synth_cells,22139
-acd_tile,timed_endpoints,52208
-acd_tile,wire_length_um,445873
+acd_tile,power_mw,77.3956
+acd_tile,setup_slack_ns,0.035581
+acd_tile,synth_cells,22322
+acd_tile,timed_endpoints,52323
+acd_tile,wire_length_um,451652
 acd_top,bench_cycles,8155
 acd_top,bench_lagged_min_port_beats_per_kcycle,1000
 acd_top,bench_min_port_beats_per_kcycle,1000
