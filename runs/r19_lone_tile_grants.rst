@@ -115,7 +115,17 @@ library gives as its default maximum transition. Neither the flow's slew
 repair nor sign-off's electrical check applies that default to the macro's
 input pins, so both pass it; r18 had 445 ps on a path of the same kind. This
 is a weakness of the constraints, listed in the README, and is not mended in
-this run. The top's own skew grew from 46.9 to 61.9 ps on a tree that was
+this run. Of the 1,112 macro input pins, 163 are over 227 ps at SS, most of
+them at bank 3.
+
+A trial on the side added ``set_max_transition 227 [current_design]`` to the
+tile's functional constraints and ran the tile from synthesis to GDS in a
+folder of its own. The timer cannot set the limit on pins alone, so it holds
+for the whole level, where the cells' own limit is 320 ps. Every macro input
+pin then stayed under 227 ps (176 ps at most), at a cost of 1,025 cells
+(32,560) and setup of +1.1 ps by the flow's timer, on an engine input's hold
+buffers. The change needs a new layout and sign-off of both levels, which
+would not have ended within this session, so it is left for the next layout. The top's own skew grew from 46.9 to 61.9 ps on a tree that was
 built the same way, and stays in ``signoff/pending`` with the tile's.
 
 Checks
