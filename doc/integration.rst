@@ -88,10 +88,9 @@ the data it shifts; ``scan_chains.txt`` gives the order.
 State of the views
 ------------------
 
-The views of both levels come from the layouts of run r19. The tile's is
-signed off. The top's whole sign-off run on this layout has not ended yet.
-By the flow's timer the top meets setup at SS by 8.6 ps and hold at FF by
-6.9 ps, and its engine, descriptor and bypass ports keep that margin against
+The views of both levels come from the layouts of run r19, and both levels
+are signed off. The top meets setup at SS by 8.4 ps and hold at FF by 1.4 ps
+by sign-off's slack check, and its engine, descriptor and bypass ports keep that margin against
 their budgets, which count from the mean clock arrival of the top's own
 registers. ``eng_m_tlast`` is low while ``eng_m_tvalid`` is low, from reset
 on, through one gate after its register.

@@ -303,10 +303,10 @@ row says sign-off. Overflow counts congested global-route edges.
    * - `r19_lone_tile_grants <r19_lone_tile_grants.rst>`__
      - 3800c91
      - acd_top
-     - GDS; whole sign-off not ended at this commit
-     - +8.6
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +8.6 (sign-off +8.4)
      - 0
-     - +6.9
+     - +6.9 (sign-off +1.4)
      - 0 short of tracks
-     - 0 by the router
+     - 0 by the router, sign-off DRC passed
      - 13,065

@@ -1,10 +1,11 @@
-Segment grants to a lone tile and TLAST after reset
-==================================================
+Segment grants to a lone tile and TLAST after reset, both levels signed off
+==========================================================================
 
 This run lays both levels out again for three RTL changes after the freeze.
 Commit ``3800c91`` builds its layouts, in one build of both levels at eight
 threads into an empty folder. Its sign-off configuration is that of commit
-``12749db``, which changes only the testbench's run lists.
+``12749db``, which changes only the testbench's run lists. Both levels are
+signed off on these layouts.
 
 Grants to a tile that asks alone
 --------------------------------
@@ -154,6 +155,22 @@ a core reset saw TREADY low for 7 cycles, while the eight tiles were taking
 their spare segments at one grant every two cycles; started 100 cycles after
 the reset, it saw none. The interface specification gives no rate for the
 first cycles after a reset, so this is noted and not tested.
+
+The top's whole sign-off followed, with twelve cores and ``--record``, and
+took 4 h 18 min, most of it the two timing audits on one core::
+
+    PASS  slack        36 of 36 items passed, 3430 s
+    PASS  mutants      2 of 2 items passed, 890 s
+    PASS  drc          3 of 3 items passed, 2574 s
+    PASS  clocks       16 of 16 items passed, 13654 s
+    PASS  ir           2 of 2 items passed, 14872 s
+    SIGNOFF PASS acd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +8.4 ps at SS (``byp_in[118]`` to ``u_bypass.west_q[118]``) and hold
++1.4 ps at FF (between two crossbar output registers). IR drop is 1.27% on
+VDD and 1.14% on VSS against 2.2%, and power is 729.0 mW. The mutant draw
+left the three survivors that the checks document explains (28 of 30 and 19
+of 20 caught), and coverage is 100% of lines and 99.2% of branches.
 
 The twelve bench runs also pass in the four-state simulator
 (``make sim-four-state``). Not run: the protocol models, whose tile keeps the
